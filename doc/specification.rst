@@ -1,0 +1,176 @@
+Pagosa-ACQ specification
+========================
+
+Pagosa-ACQ finds the code phase, Doppler bin and data-bit polarity of four users from one 512-sample snapshot each. It is one flat block, ``pagosa_acq``, hardened as a macro on IHP SG13G2 and clocked at 120 MHz. A single 256-point radix-2\ :sup:`2` single-delay-feedback (R2²SDF) FFT does all the arithmetic. It transforms the two halves of a snapshot (A and B), and then, for each of eight Doppler bins, it inverse-transforms the rotated spectrum times the conjugate code spectrum, once per half. The fold unit keeps the larger of \|A+B\|² and \|A−B\|² per lag and tags the data-bit hypothesis, and the peak sorter keeps the strongest entries of each user for the report stream.
+
+The ports, registers, report format and the cycle of every report beat are given in the interface specification. This document gives the arithmetic, the schedule and the implementation plan. The Python model in ``model/`` implements the arithmetic below bit for bit.
+
+Word formats
+------------
+
+All datapath words are two's complement. A complex word is a pair (re, im).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Format
+   * - Input sample
+     - 8-bit I and Q, placed in the top of the 12-bit word (value × 16)
+   * - FFT word, spectra, correlation outputs
+     - 12-bit I and Q, range −2,048 to 2,047
+   * - Twiddle factor
+     - 12-bit cosine and sine, 2,048 standing for 1.0
+   * - Code spectrum
+     - 12-bit I and Q, 2,048 standing for 1.0
+   * - Magnitude
+     - 24-bit unsigned
+
+Rounding and saturation
+-----------------------
+
+Two operators are used everywhere.
+
+``rhe(v, k)`` divides the integer v by 2\ :sup:`k` and rounds half to even. In integer form it is ``(v + 2^(k-1) - 1 + ((v >> k) & 1)) >> k`` with an arithmetic shift. For k = 1 this is ``(v + ((v >> 1) & 1)) >> 1``, so 3 gives 2, 5 gives 2, −1 gives 0 and −3 gives −2.
+
+``sat(v)`` clips v to −2,048 to 2,047.
+
+The one-bit shift per radix-2 stage does not keep the word in range. A clipped full-scale tone leaves the first twiddle multiplier at about 2,874, and −(−2,048), a halved 4,095 and a conjugated −2,048 all give 2,048. So every butterfly output, every −j, every conjugation, every twiddle output and the code-multiply output saturate:
+
+* ``half(v) = sat(rhe(v, 1))`` for every butterfly sum and difference (13-bit in, 12-bit out);
+* ``mj(re, im) = (sat(im), sat(−re))`` for the multiplication by −j;
+* ``conj(re, im) = (re, sat(−im))``;
+* ``twiddle(x, e)``: x itself when e = 0, else ``sat(rhe(x · W[e], 11))`` on each component, with the complex product formed exactly;
+* the code multiply ``sat(rhe(X · conj(C), 11))`` on each component, with ``X · conj(C) = (xr·cr + xi·ci, xi·cr − xr·ci)`` formed exactly.
+
+The twiddle table holds ``W[e] = (rhe_round(2048·cos(2πe/256)), rhe_round(−2048·sin(2πe/256)))`` for e = 1 to 189, where rhe_round rounds a real number half to even. No entry needs saturation, since e never reaches 192 and e = 0 bypasses the multiplier. The bypass keeps the first quarter of each twiddle stage exact, where a 12-bit 1.0 does not exist.
+
+The transform
+-------------
+
+The forward transform of 256 complex words x[0..255] is the radix-2\ :sup:`2` decimation-in-frequency flow graph below, computed in place. Its result y is in bit-reversed order: y[p] is bin ``bitrev8(p)``, and it approximates DFT(x)/256.
+
+.. code-block:: text
+
+   for m in 0, 1, 2, 3:                      # stage pairs; BF2I is stage 2m+1, BF2II stage 2m+2
+       n = 256 >> (2*m)                      # block size 256, 64, 16, 4
+       for b in 0, n, 2n, ... < 256:
+           for i in 0 .. n/2-1:              # BF2I
+               a, c = x[b+i], x[b+i+n/2]
+               x[b+i], x[b+i+n/2] = half(a+c), half(a-c)
+           for h in 0, 1:                    # BF2II, -j on the lower half
+               base = b + h*n/2
+               for i in 0 .. n/4-1:
+                   a, c = x[base+i], x[base+i+n/4]
+                   if h == 1: c = mj(c)
+                   x[base+i], x[base+i+n/4] = half(a+c), half(a-c)
+           if m < 3:                         # twiddles after stages 2, 4 and 6
+               for k1 in 0, 1:
+                   for k2 in 0, 1:
+                       for i in 0 .. n/4-1:
+                           j = b + k1*n/2 + k2*n/4 + i
+                           x[j] = twiddle(x[j], i * (k1 + 2*k2) * (256/n))
+
+The inverse transform is the forward one with conjugation at its input and output, ``ifft(X) = conj(fft(conj(X)))``. Its scaling by 1/256 comes from the eight shifts, as in the forward direction. The butterflies are the same in both directions, so the forward/inverse select acts only at the two conjugators.
+
+In the R2²SDF pipeline each stage s (1 to 8) has a feedback delay of 256/2\ :sup:`s` words. The 128- and 64-word delays are the two-port macros ``u_dl128`` and ``u_dl64``, used as circular buffers, and the delays of 32 to 1 are flops. The pipeline computes exactly the flow graph above, in the order above.
+
+Per-user processing
+-------------------
+
+A snapshot holds samples s[0..511]. Half A is s[0..255] and half B is s[256..511]. Each half spans one code period.
+
+1. Forward frames: ``SA = fft(A)`` and ``SB = fft(B)``, written to the spectrum buffer at their natural bin index (half A at 0 to 255, half B at 256 to 511).
+2. For each Doppler bin d in the order 0, +1, −1, +2, −2, +3, −3, −4, two inverse frames IA(d) and IB(d). Input k of IA(d) is ``sat(rhe(SA[(k+d) mod 256] · conj(C[k]), 11))``, where C is the user's code spectrum, and IB(d) uses SB alike. Output position p of the inverse frame is lag ``bitrev8(p)``.
+3. Fold: at each output position p, with a = IA(d)[p] and b = IB(d)[p], the sums ``s = a + b`` and ``t = a − b`` are formed exactly (13 bits). The magnitudes are ``ms = (sr² + si²) >> 2`` and ``mt = (tr² + ti²) >> 2``, 24 bits, truncated. The candidate is (ms, hypothesis 0) when ms ≥ mt, else (mt, hypothesis 1). Equal magnitudes take A+B.
+4. Peak sorter: the candidates of a user arrive in hardware order, bin by bin in the order above and, within a bin, by output position p = 0 to 255. The list holds PEAK_DEPTH entries, strongest first, and starts every user as all zeros (magnitude 0, lag 0, bin 0, hypothesis 0). A candidate is inserted ahead of the first entry whose magnitude is strictly lower, and the last entry falls off. So a candidate equal to an entry goes behind it, the earlier candidate wins a tie for rank and for the last place, and a magnitude of 0 is never inserted. The list of any depth is therefore the first PEAK_DEPTH entries of the list of depth 32.
+5. The finished list becomes the user's report, one 64-bit beat per entry in list order.
+
+Hypothesis 0 means that the data bit did not change between the halves. The Doppler bin d rotates the spectrum by whole bins, so a signal with a carrier offset of d bins correlates at bin d.
+
+Schedule
+--------
+
+The FFT takes one sample every cycle and is never stalled. A frame is 256 consecutive inputs. A user is 18 frames in the order FA, FB, IA(0), IB(0), IA(+1), IB(+1), ..., IA(−4), IB(−4), which is 4,608 cycles, so at the sustained rate of one user every 4,608 cycles the FFT is busy in every cycle. A start flag travels with the first sample of each frame, and every butterfly and twiddle stage restarts its own counter from that flag. There is no global sample counter. Between frames the pipeline keeps shifting, so a frame can follow the previous one directly or after any gap, and the outputs of every frame leave the FFT a fixed time after its first input.
+
+A user starts once half A of its snapshot is in the input buffer. FB starts 256 cycles after FA, or later if half B is not yet complete. The sixteen inverse frames then run back to back after FB. The next user's FA starts when its half A is in, when the FFT is free, and when the report of the user before the previous one has been sent in full. That last condition keeps the report buffer free for the copy of the previous user's list and never holds the sustained workload, whose reports drain in PEAK_DEPTH cycles.
+
+Zero Doppler comes first on purpose. During IA(0) the read of spectrum index j comes 512 − Lr + j cycles after FA began, and FA writes it 255 + Lw + bitrev8(j) cycles after FA began, where Lw is the forward latency from the FFT input to the spectrum write beyond 255 and Lr the time from the spectrum read to the FFT input. The worst j gives bitrev8(j) − j = 225, so Lw + Lr must stay below 32. The implementation has Lw = 15 and Lr = 6 counted from the spectrum-buffer address register, so the worst read comes 11 cycles after its write. IB(0) against FB is the same case. Other bins read later.
+
+Latency
+-------
+
+The requirement fixes the latency from the spectrum-buffer read to the fold output at no more than 255 + 28 cycles, since the sequencer times the plane read and sorter insert from it. The implementation uses 26 of the 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - spectrum-buffer read (address register, SRAM, DOUT register)
+     - 2
+   * - code multiply
+     - 3
+   * - FFT input select and conjugation
+     - 1
+   * - eight butterflies, one register each, the last with the output conjugation
+     - 8
+   * - three twiddle multipliers, two each
+     - 6
+   * - B waits for the plane read
+     - 2
+   * - fold (sum and difference, squares, compare)
+     - 4
+   * - total beyond the transform's 255
+     - 26
+
+Batch latency is counted from the first accepted beat of user 0's snapshot to the accepted last beat of user 3's report, with one snapshot offered every 4,608 cycles at one beat per cycle and the report stream ready. From the report-beat formula of the interface specification it is 127 + 8 + 3 × 4,608 + 256 + 4,640 + PEAK_DEPTH cycles, which is 18,871 at depth 16 and 18,887 at depth 32, against the limit of 19,000. Waiting for the whole snapshot before FA would add 128 cycles and fail above depth 18.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_ibuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - two snapshot slots of 256 words, one beat (two samples) a word; the stream writes port A, the FFT reads port B
+   * - ``u_dl128``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stage 1 delay of 128 words
+   * - ``u_dl64``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stage 2 delay of 64 words
+   * - ``u_sbuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - spectra of the current user, half A at 0 to 255 and half B at 256 to 511
+   * - ``u_code0``, ``u_code1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - code spectra of users 0 and 1, and of users 2 and 3
+   * - ``u_plane``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - IA(d) outputs of the current bin, by output position
+
+At the slow corner the clock-to-DOUT is 6.56 ns for the two-port 512×32, 6.38 ns for the single-port 512×32 and about 5.2 ns for the 256-word macros, out of an 8.33 ns period. So every DOUT bit goes straight into a flop placed at its pin. DIN holds for 1.03 ns at the slow corner, so every input pin is driven by a flop and gets hold delay in the layout. Bit masks are tied high, except on the code banks, whose byte masks follow the write strobes. BIST inputs are tied low and A_DLY and B_DLY high. No cycle reads and writes the same address of a two-port macro. The plane is written during IA(d) output and read during IB(d) output, and the B sample waits two cycles in flops while its A sample is read, so the single-port plane never sees a read and a write in one cycle.
+
+The engine has priority on the code banks, and a host access waits for a free cycle. While users 0 and 1 run, bank 1 is free, and the other way round. The code banks and their arbiter run on the ungated clock and are reset by the register-domain reset, so the host can load codes while the engine is idle or in reset.
+
+Clocks and resets
+-----------------
+
+``clk`` (8.333 ns) clocks the core, both streams and every SRAM. ``s_axil_aclk`` (16.667 ns) clocks the AXI4-Lite slave and its registers. It is ``clk`` divided by two in the chip's clock unit, rising with every other ``clk`` rise, and it reaches the pins 0 to 1.0 ns after the ``clk`` edge that it is aligned with. The two clocks are timed together, and the SDC gives ``s_axil_aclk`` that window as source latency at every corner. Transfers between them use a four-phase request and acknowledge whose outcome does not depend on which edge captures them, so no synchronizer is needed.
+
+Each reset port is sampled by a two-flop synchronizer in each domain that it reaches, and every functional flop takes the synchronized reset, which asserts and releases at a clock edge. No flop is cleared between clock edges, so an assertion can never reach an SRAM pin or the other domain untimed. In ``test_mode`` each synchronizer passes its port straight through, so that scan controls the resets. The effect of each reset at the ports and its minimum length are given in the interface specification.
+
+Clock gating
+------------
+
+Clock gates are ``acq_clock_gate`` wrappers around sg13g2_slgcp_1, with the test enable on ``scan_en``. They gate the peak list, the report buffer, the register bank, the fold pipeline and the whole datapath once the FFT has drained. The sequencer, the stream unit, the code banks and their arbiter stay on free clocks.
+
+Scan
+----
+
+Every flop is a scan flop. There are twelve chains, eleven on ``clk`` and one on ``s_axil_aclk``, stitched by placement and balanced, so that no chain exceeds 500 flops at depth 32 and a shift takes under 10 µs at 50 MHz. No chain ends on a synchronizer's first stage. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 50 MHz from the tester.
