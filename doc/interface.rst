@@ -116,7 +116,7 @@ The first beat accepted after reset is beat 0 of user 0, and the user number adv
 
 A snapshot ends at its ``s_axis_tlast`` or at beat 255, whichever comes first.
 
-* Early ``s_axis_tlast`` on beat k < 255: the missing beats k+1 to 255 are taken as zero samples, one a cycle, beat j at edge e + (j − k), where e is the acceptance edge of beat k. ``s_axis_tready`` is low during that fill. The snapshot is processed as usual, its report beats carry the error bit, and SHORT_COUNT increments.
+* Early ``s_axis_tlast`` on beat k < 255: beat k keeps its data, and the missing beats k+1 to 255 are taken as zero samples, one a cycle, beat j at edge e + (j − k), where e is the acceptance edge of beat k. ``s_axis_tready`` is low during that fill. The snapshot is processed as usual, its report beats carry the error bit, and SHORT_COUNT increments.
 * No ``s_axis_tlast`` on beat 255: the snapshot ends there, and the beats that follow are accepted and discarded up to and including the next beat with ``s_axis_tlast``. The snapshot is processed as usual, its report beats carry the error bit, and LONG_COUNT increments.
 
 ``s_axis_tready`` is high while a snapshot slot is free and CTRL.ENABLE is set. The engine holds two snapshots. ENABLE is looked at only between snapshots, so a snapshot that has begun is always taken to its end. A slot becomes free once the FB frame of its user has read it.
@@ -140,7 +140,7 @@ Each user's report is PEAK_DEPTH beats, strongest first, with ``m_axis_tlast`` o
    * - 36
      - hypothesis: 0 for A+B, 1 for A−B
    * - 37
-     - snapshot length error (early or missing ``s_axis_tlast``)
+     - snapshot length error (early or missing ``s_axis_tlast``), set on every beat of that user's report
    * - 39:38
      - zero
    * - 41:40
@@ -218,7 +218,7 @@ The AXI4-Lite slave decodes ``s_axil_awaddr[12:2]`` and ``s_axil_araddr[12:2]``.
      - CODE
      - RW
      -
-     - code spectrum word k of user u at 0x1000 + 1024·u + 4·k: [11:0] I, [27:16] Q; all 32 bits are stored and read back
+     - code spectrum word k of user u at 0x1000 + 1024·u + 4·k: [11:0] I, [27:16] Q; the engine uses only these bits, but all 32 are stored and read back
 
 STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
 

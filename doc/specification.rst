@@ -83,7 +83,7 @@ A snapshot holds samples s[0..511]. Half A is s[0..255] and half B is s[256..511
 1. Forward frames: ``SA = fft(A)`` and ``SB = fft(B)``, written to the spectrum buffer at their natural bin index (half A at 0 to 255, half B at 256 to 511).
 2. For each Doppler bin d in the order 0, +1, −1, +2, −2, +3, −3, −4, two inverse frames IA(d) and IB(d). Input k of IA(d) is ``sat(rhe(SA[(k+d) mod 256] · conj(C[k]), 11))``, where C is the user's code spectrum, and IB(d) uses SB alike. Output position p of the inverse frame is lag ``bitrev8(p)``.
 3. Fold: at each output position p, with a = IA(d)[p] and b = IB(d)[p], the sums ``s = a + b`` and ``t = a − b`` are formed exactly (13 bits). The magnitudes are ``ms = (sr² + si²) >> 2`` and ``mt = (tr² + ti²) >> 2``, 24 bits, truncated. The candidate is (ms, hypothesis 0) when ms ≥ mt, else (mt, hypothesis 1). Equal magnitudes take A+B.
-4. Peak sorter: the candidates of a user arrive in hardware order, bin by bin in the order above and, within a bin, by output position p = 0 to 255. The list holds PEAK_DEPTH entries, strongest first, and starts every user as all zeros (magnitude 0, lag 0, bin 0, hypothesis 0). A candidate is inserted ahead of the first entry whose magnitude is strictly lower, and the last entry falls off. So a candidate equal to an entry goes behind it, the earlier candidate wins a tie for rank and for the last place, and a magnitude of 0 is never inserted. The list of any depth is therefore the first PEAK_DEPTH entries of the list of depth 32.
+4. Peak sorter: the candidates of a user arrive in hardware order, bin by bin in the order above and, within a bin, by output position p = 0 to 255. The list holds PEAK_DEPTH entries, strongest first, and starts every user as all zeros (magnitude 0, lag 0, bin 0, hypothesis 0). A candidate is inserted ahead of the first entry whose magnitude is strictly lower, and the last entry falls off. So a candidate equal to an entry goes behind it, the earlier candidate wins a tie for rank and for the last place, and a magnitude of 0 is never inserted. Earlier means earlier in hardware order, so lags that tie within a bin come out in output-position order (lag 0, 128, 64, 192, ...). The list of any depth is therefore the first PEAK_DEPTH entries of the list of depth 32.
 5. The finished list becomes the user's report, one 64-bit beat per entry in list order.
 
 Hypothesis 0 means that the data bit did not change between the halves. The Doppler bin d rotates the spectrum by whole bins, so a signal with a carrier offset of d bins correlates at bin d.
@@ -124,7 +124,7 @@ The requirement fixes the latency from the spectrum-buffer read to the fold outp
    * - total beyond the transform's 255
      - 26
 
-Batch latency is counted from the first accepted beat of user 0's snapshot to the accepted last beat of user 3's report, with one snapshot offered every 4,608 cycles at one beat per cycle and the report stream ready. From the report-beat formula of the interface specification it is 127 + 8 + 3 × 4,608 + 256 + 4,640 + PEAK_DEPTH cycles, which is 18,871 at depth 16 and 18,887 at depth 32, against the limit of 19,000. Waiting for the whole snapshot before FA would add 128 cycles and fail above depth 18.
+Batch latency is counted from the first accepted beat of user 0's snapshot to the accepted last beat of user 3's report, with one snapshot offered every 4,608 cycles at one beat per cycle and the report stream ready. From the report-beat formula of the interface specification it is 127 + 8 + 3 × 4,608 + 256 + 4,640 + PEAK_DEPTH cycles, which is 18,871 at depth 16 and 18,887 at depth 32, against the limit of 19,000. Waiting for the whole snapshot before FA would add 128 cycles and fail above depth 17.
 
 Memories
 --------

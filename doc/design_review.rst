@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by engineers who had no part in it and were given only the requirements and the plan. Each finding below came with a concrete failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - ``s_axil_aresetn`` falls just before the ``clk`` edge at which the core takes a pending code write. The request flops clear between edges, and the code SRAM is written at a wrong address or with mixed data. The reverse direction and the asynchronous clear of MEN/WEN flops fail alike, and the register domain accepted code-window writes while the core was in reset.
+     - high
+     - Every functional flop takes its domain's synchronized reset, which asserts and releases at a clock edge. The code banks and their arbiter are reset by the register domain, and their pin registers only when both domains are in reset, so neither reset alone can cut a code access in half.
+     - Bench runs ``reg_reset`` (the register reset asserted in each cycle of a code transfer) and ``core_reset`` (a code access during and right after a core reset); the crossings check.
+   * - 2
+     - With the stream at full rate the second slot fills 9,000 cycles before its user can start, so the second batch measured about 27,400 cycles.
+     - high
+     - The batch figure is defined under the sustained condition that the throughput implies, one snapshot every 4,608 cycles with the report stream ready, and every batch is measured. A faster source only fills the second slot and is held off.
+     - Bench run ``workload`` (FIGURE batch_cycles over every batch) and ``backpressure`` (stream far ahead, no loss).
+   * - 3
+     - A clipped full-scale tone leaves the first twiddle multiplier at 2,874, and −(−2,048), a halved 4,095 and a conjugated −2,048 give 2,048, which the 12-bit word cannot hold.
+     - medium
+     - Every butterfly output, −j, conjugation, twiddle output and code-multiply output saturates to −2,048 to 2,047, in the RTL and the model.
+     - Case ``clip`` in tests/cases, bit-exact in bench run ``clip``.
+   * - 4
+     - After reset the datapath is idle and gated, so a code write never got a clock edge at ``u_code0`` and BVALID never rose.
+     - medium
+     - The code banks and their arbiter run on the free-running ``clk``.
+     - Bench run ``codes`` (codes loaded right after reset, before any snapshot).
+   * - 5
+     - Seven chains under 600 flops cannot hold the 4,100 to 5,300 flops of the clock domain.
+     - medium
+     - Twelve chains, eleven on ``clk`` and one on ``s_axil_aclk``, balanced under 500 flops at depth 32. ``scan_in`` and ``scan_out`` are 12 bits.
+     - Scan shift simulation through every chain; floorplan and scan check in CI.
+   * - 6
+     - The off-block divider makes ``s_axil_aclk`` arrive 0.17 to 0.39 ns late, and paths between the clocks repaired to 50 ps fail hold in the chip.
+     - high
+     - The integration notes require ``s_axil_aclk`` 0 to 1.0 ns after its ``clk`` edge, and the SDC gives that window as source latency at every corner.
+     - Timing in both modes at both corners; bench run ``offset`` at both ends of the window.
+   * - 7
+     - The outline was sized from too little cell area. Scan flops alone take 0.27 mm², and tie cells for the macros' tied pins add more, which put the planned outline at 59.7%.
+     - medium
+     - Starting utilization is defined on the scanned netlist after tie insertion and before repair. Macro and pin positions are derived from the outline by script.
+     - First synthesis and the utilization report of the floorplan stage (runs/).
+   * - 8
+     - On the rotated ``u_ibuf`` (R90) and ``u_plane`` (R270) the Metal4 supply stripes run parallel to Metal5, so Metal5 straps make no crossings and the supplies stay open.
+     - medium
+     - On the rotated macros the stripes join the TopMetal1 straps directly through Via4 and TopVia1 on Metal5 pads.
+     - Grid check and IR drop in the sign-off run; unconnected-supply check in CI.
+   * - 9
+     - The fold latency table left out the two cycles in which B waits for the plane read.
+     - low
+     - The table counts them.
+     - Report-beat cycle check in every bench run.
+   * - 10
+     - A block share of the IR budget below 3% was asked for, since chip and block drops add.
+     - medium
+     - None. The requirements give 3% per rail as this block's own target, measured from its TopMetal1 pins with feed points at the assumed TopMetal2 crossings. The integration notes say so.
+     - IR drop in the sign-off run.
+
+The review also worked through the 18-frame schedule, the zero-Doppler hazard (worst bitrev8(j) − j of 225, 11 cycles of margin), the next user's writes against the last reads, one plane access a cycle, the code banks' free windows, the sorter insert from the registered list, the SRAM read paths and the pin gaps, and found them to hold.
