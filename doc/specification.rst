@@ -100,7 +100,7 @@ Zero Doppler comes first on purpose. During IA(0) the read of spectrum index j c
 Latency
 -------
 
-The requirement fixes the latency from the spectrum-buffer read to the fold output at no more than 255 + 28 cycles, since the sequencer times the plane read and sorter insert from it. The implementation uses 26 of the 28.
+The requirement fixes the latency from the spectrum-buffer read to the fold output at no more than 255 + 28 cycles, since the sequencer times the plane read and sorter insert from it. The implementation uses 27 of the 28.
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +118,11 @@ The requirement fixes the latency from the spectrum-buffer read to the fold outp
    * - three twiddle multipliers, two each
      - 6
    * - B waits for the plane read
-     - 2
+     - 3
    * - fold (sum and difference, squares, compare)
      - 4
    * - total beyond the transform's 255
-     - 26
+     - 27
 
 Batch latency is counted from the first accepted beat of user 0's snapshot to the accepted last beat of user 3's report, with one snapshot offered every 4,608 cycles at one beat per cycle and the report stream ready. From the report-beat formula of the interface specification it is 127 + 8 + 3 × 4,608 + 256 + 4,640 + PEAK_DEPTH cycles, which is 18,871 at depth 16 and 18,887 at depth 32, against the limit of 19,000. Waiting for the whole snapshot before FA would add 128 cycles and fail above depth 17.
 
@@ -154,7 +154,7 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - IA(d) outputs of the current bin, by output position
 
-At the slow corner the clock-to-DOUT is 6.56 ns for the two-port 512×32, 6.38 ns for the single-port 512×32 and about 5.2 ns for the 256-word macros, out of an 8.33 ns period. So every DOUT bit goes straight into a flop placed at its pin. DIN holds for 1.03 ns at the slow corner, so every input pin is driven by a flop and gets hold delay in the layout. Bit masks are tied high, except on the code banks, whose byte masks follow the write strobes. BIST inputs are tied low and A_DLY and B_DLY high. No cycle reads and writes the same address of a two-port macro. The plane is written during IA(d) output and read during IB(d) output, and the B sample waits two cycles in flops while its A sample is read, so the single-port plane never sees a read and a write in one cycle.
+At the slow corner the clock-to-DOUT is 6.56 ns for the two-port 512×32, 6.38 ns for the single-port 512×32 and about 5.2 ns for the 256-word macros, out of an 8.33 ns period. So every DOUT bit goes straight into a flop placed at its pin. DIN holds for 1.03 ns at the slow corner, so every input pin is driven by a flop and gets hold delay in the layout. Bit masks are tied high, except on the code banks, whose byte masks follow the write strobes. BIST inputs are tied low and A_DLY and B_DLY high. No cycle reads and writes the same address of a two-port macro. The plane is written during IA(d) output and read during IB(d) output, and the B sample waits three cycles in flops while its A sample is read. The last write of IA(d) falls in the cycle before the first output of IB(d), so the read cannot be issued earlier, and the single-port plane never sees a read and a write in one cycle.
 
 The engine has priority on the code banks, and a host access waits for a free cycle. While users 0 and 1 run, bank 1 is free, and the other way round. The code banks and their arbiter run on the ungated clock and are reset by the register-domain reset, so the host can load codes while the engine is idle or in reset.
 
