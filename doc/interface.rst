@@ -124,7 +124,7 @@ A snapshot ends at its ``s_axis_tlast`` or at beat 255, whichever comes first.
 Report stream
 -------------
 
-Each user's report is PEAK_DEPTH beats, strongest first, with ``m_axis_tlast`` on the last. PEAK_DEPTH is 16 (register STATUS gives it).
+Each user's report is PEAK_DEPTH beats, strongest first, with ``m_axis_tlast`` on the last. PEAK_DEPTH is 8, set at the first synthesis from the range of 8 to 32 accepted by the requirements, and register STATUS gives it.
 
 .. list-table::
    :header-rows: 1

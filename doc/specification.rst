@@ -124,7 +124,9 @@ The requirement fixes the latency from the spectrum-buffer read to the fold outp
    * - total beyond the transform's 255
      - 27
 
-Batch latency is counted from the first accepted beat of user 0's snapshot to the accepted last beat of user 3's report, with one snapshot offered every 4,608 cycles at one beat per cycle and the report stream ready. From the report-beat formula of the interface specification it is 127 + 8 + 3 × 4,608 + 256 + 4,640 + PEAK_DEPTH cycles, which is 18,871 at depth 16 and 18,887 at depth 32, against the limit of 19,000. Waiting for the whole snapshot before FA would add 128 cycles and fail above depth 17.
+Batch latency is counted from the first accepted beat of user 0's snapshot to the accepted last beat of user 3's report, with one snapshot offered every 4,608 cycles at one beat per cycle and the report stream ready. From the report-beat formula of the interface specification it is 127 + 8 + 3 × 4,608 + 256 + 4,640 + PEAK_DEPTH cycles, which is 18,863 at the chosen depth of 8 and 18,887 at depth 32, against the limit of 19,000. Waiting for the whole snapshot before FA would add 128 cycles and fail above depth 17.
+
+The depth was planned at 16 and set to 8 at the first synthesis. The first full netlist at depth 16 had far more cells than the planned 32,000, and depth is the parameter that moves the size most, so the smallest accepted depth comes nearest to the plan (runs/ gives the counts).
 
 Memories
 --------

@@ -179,7 +179,8 @@ module acq_axil_regs #(
   end
 
   // Register bank, clocked only while an access is being taken or answered
-  assign bank_enable = (state_q == ADDRESS) | (state_q == DECODE) | (state_q == CODE);
+  // The gate also opens during reset, see the top's clock gates
+  assign bank_enable = (state_q == ADDRESS) | (state_q == DECODE) | (state_q == CODE) | ~rst_n;
 
   acq_clock_gate u_cg_regs (
     .clk       (clk),

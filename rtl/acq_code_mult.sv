@@ -20,10 +20,8 @@ module acq_code_mult (
 
   // sat(rhe(v, 11)) of a 25-bit sum of products
   function automatic logic signed [11:0] scale(input logic [24:0] value);
-    logic [24:0] total;
     logic signed [13:0] rounded;
-    total   = value + 25'd1023 + {24'b0, value[11]};
-    rounded = total[24:11];
+    rounded = value[24:11] + {13'b0, value[10] & (value[11] | (|value[9:0]))};
     if (rounded > 14'sd2047) begin
       return 12'sh7FF;
     end

@@ -29,12 +29,12 @@ module acq_fft_bf2i #(
 
   // sat(rhe(v, 1)) of a 13-bit sum
   function automatic logic signed [11:0] half(input logic [12:0] value);
-    logic [13:0] total;
-    total = {value[12], value} + {13'b0, value[1]};
-    if (total[13:1] == 13'h0800) begin
+    logic [12:0] rounded;
+    rounded = {value[12], value[12:1]} + {12'b0, value[1] & value[0]};
+    if (rounded == 13'h0800) begin
       return 12'sh7FF;
     end
-    return total[12:1];
+    return rounded[11:0];
   endfunction
 
   logic [COUNT_WIDTH-1:0] count_q;

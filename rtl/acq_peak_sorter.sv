@@ -50,7 +50,7 @@ module acq_peak_sorter #(
     end
   end
 
-  assign list_enable = candidate_valid | list_copy;
+  assign list_enable = candidate_valid | list_copy | ~rst_n;
 
   acq_clock_gate u_cg_list (
     .clk       (clk),

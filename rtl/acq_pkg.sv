@@ -2,7 +2,7 @@
 package acq_pkg;
 
   // report depth, 8 to 32
-  localparam int PEAK_DEPTH = 16;
+  localparam int PEAK_DEPTH = 8;
 
   // wrapper read: request cycle to DOUT register
   localparam int SRAM_LATENCY = 3;

@@ -86,7 +86,7 @@ module acq_report_out #(
 
   acq_clock_gate u_cg_report (
     .clk       (clk),
-    .enable    (list_copy),
+    .enable    (list_copy | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (buffer_clk)
   );

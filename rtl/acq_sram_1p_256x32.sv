@@ -14,7 +14,6 @@ module acq_sram_1p_256x32 (
   logic        ren_s1;
   logic [7:0]  addr_s1;
   logic [31:0] wr_data_s1;
-  logic        rd_done_s2;
   logic [31:0] rd_data_s3;
   logic [31:0] mem_dout;
 
@@ -55,16 +54,13 @@ module acq_sram_1p_256x32 (
     .A_BIST_BM   ('0)
   );
 
-  // DOUT register, loaded only after a read
+  // The macro holds DOUT between reads, so the DOUT register loads every
+  // cycle and nothing sits between the pin and the flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_done_s2 <= 1'b0;
       rd_data_s3 <= '0;
     end else begin
-      rd_done_s2 <= ren_s1;
-      if (rd_done_s2) begin
-        rd_data_s3 <= mem_dout;
-      end
+      rd_data_s3 <= mem_dout;
     end
   end
 

@@ -15,7 +15,6 @@ module acq_sram_2p_256x32 (
   logic [31:0] wr_data_s1;
   logic        rd_en_s1;
   logic [7:0]  rd_addr_s1;
-  logic        rd_done_s2;
   logic [31:0] rd_data_s3;
   logic [31:0] mem_dout;
 
@@ -73,16 +72,13 @@ module acq_sram_2p_256x32 (
     .B_BIST_BM   ('0)
   );
 
-  // DOUT register, loaded only after a read
+  // The macro holds DOUT between reads, so the DOUT register loads every
+  // cycle and nothing sits between the pin and the flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_done_s2 <= 1'b0;
       rd_data_s3 <= '0;
     end else begin
-      rd_done_s2 <= rd_en_s1;
-      if (rd_done_s2) begin
-        rd_data_s3 <= mem_dout;
-      end
+      rd_data_s3 <= mem_dout;
     end
   end
 

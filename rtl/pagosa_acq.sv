@@ -86,6 +86,8 @@ module pagosa_acq (
   );
 
   // Clock gates
+  // Every gate opens during reset, so that gated registers see clock edges
+  // while the reset is low, even when the reset never had a falling edge.
   logic datapath_enable;
   logic fold_enable;
   logic datapath_clk;
@@ -93,14 +95,14 @@ module pagosa_acq (
 
   acq_clock_gate u_cg_datapath (
     .clk       (clk),
-    .enable    (datapath_enable),
+    .enable    (datapath_enable | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)
   );
 
   acq_clock_gate u_cg_fold (
     .clk       (clk),
-    .enable    (fold_enable),
+    .enable    (fold_enable | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (fold_clk)
   );

@@ -159,7 +159,6 @@ module acq_fft_tb;
   localparam int KIND_SAMPLES = 1;
   localparam int KIND_EXTREME = 2;
   localparam int KIND_TONE    = 3;
-  localparam int KIND_IMPULSE = 4;
   localparam int KIND_COUNT   = 5;
 
   task automatic fill_frame(int kind);
@@ -186,6 +185,7 @@ module acq_fft_tb;
           frame_in_im[frame_count][i] = sat(int'(2048.0 * 1.5 * $sin(2.0 * 3.14159265358979 * bin * i / 256.0)));
         end
         default: begin
+          // impulse of -2048 at one position
           frame_in_re[frame_count][i] = (i == bin) ? -2048 : 0;
           frame_in_im[frame_count][i] = (i == bin) ? -2048 : 0;
         end
