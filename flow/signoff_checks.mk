@@ -1,0 +1,165 @@
+# Own sign-off checks, run after the signoff command
+
+DESIGN ?= pagosa_acq
+B ?= build/$(DESIGN)
+CHECKS ?= build/checks
+CHECKS_CONSTRAINTS ?= constraints
+CHECKS_SIGNOFF ?= build/signoff/$(DESIGN)
+CHECKS_ODB ?= $(B)/6_final.odb
+CHECKS_FLOORPLAN_ODB ?= $(B)/2_floorplan.odb
+CHECKS_NETLIST := $(CHECKS)/$(DESIGN).final.v
+CHECKS_MODES ?= func shift
+CHECKS_CHAINS ?= 12
+CHECKS_TIMEOUT ?= 3600
+
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SRAM_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+ICARUS_MODELS := $(CHECKS)/models/sg13g2_stdcell.v,$(KIT_CELL_MODELS)/sg13g2_udp.v,$(SRAM_MODELS)
+VERILATOR_MODELS := $(CHECKS)/models/sg13g2_liberty.v,scripts/checks/clock_gate_models.v,$(SRAM_MODELS)
+
+CHECKS_OPENROAD := timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
+CHECKS_ENV = CHECK_OUT=$(1) CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF_DIR=$(CHECKS_SIGNOFF)/parasitics \
+  CHECK_CONSTRAINTS=$(CHECKS_CONSTRAINTS) CHECK_MODES="$(CHECKS_MODES)" CHECK_TIMEOUT=$(CHECKS_TIMEOUT) \
+  CHECK_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECK_REASONS=scripts/checks/fanout_reasons.tsv
+
+OWN_CHECKS := stage-slack clock-report clock-slew current-density scan-shift reset-xcheck gate-latency
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+
+# $(call own_check,name,folder,command): a report that ends without a verdict is a failure too.
+define own_check
+	@mkdir -p $(2)
+	@rm -f $(2)/$(1).rpt
+	@status=0; $(3) > $(2)/$(1).out 2>&1 || status=$$?; \
+	if tail -1 $(2)/$(1).rpt 2>/dev/null | grep -q '^$(1): \(PASS\|FAIL\)'; then \
+	  cat $(2)/$(1).rpt; \
+	else \
+	  tail -5 $(2)/$(1).out; echo "$(1): FAIL, no verdict, see $(2)/$(1).out" | tee -a $(2)/$(1).rpt; \
+	  [ $$status -ne 0 ] || status=1; \
+	fi; \
+	exit $$status
+endef
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+stage-slack:
+	$(call own_check,stage_slack,$(CHECKS),$(call CHECKS_ENV,$(CHECKS)) $(CHECKS_OPENROAD) scripts/checks/stage_slack.tcl)
+
+clock-report:
+	$(call own_check,clock_report,$(CHECKS),$(call CHECKS_ENV,$(CHECKS)) $(CHECKS_OPENROAD) scripts/checks/clock_report.tcl)
+
+clock-slew:
+	$(call own_check,clock_slew,$(CHECKS),$(call CHECKS_ENV,$(CHECKS)) $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl)
+
+current-density:
+	$(call own_check,current_density,$(CHECKS),python3 scripts/checks/current_density.py --odb $(CHECKS_ODB) \
+	  --ir $(CHECKS_SIGNOFF)/ir --lef $(TECH_LEF) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
+
+scan-shift: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_stdcell.v
+	$(call own_check,scan_shift,$(CHECKS),python3 scripts/checks/scan_shift.py --netlist $(CHECKS_NETLIST) \
+	  --top $(DESIGN) --chains $(CHECKS_CHAINS) --models $(ICARUS_MODELS) --library $(KIT_SRAM_MODELS) \
+	  --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
+
+reset-xcheck: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_stdcell.v
+	$(call own_check,reset_xcheck,$(CHECKS),python3 scripts/checks/reset_xcheck.py --netlist $(CHECKS_NETLIST) \
+	  --models $(ICARUS_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
+
+gate-latency: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v
+	$(call own_check,gate_latency,$(CHECKS),python3 scripts/checks/gate_latency.py --netlist $(CHECKS_NETLIST) \
+	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
+
+# Final netlist and cell models
+$(CHECKS_NETLIST): $(CHECKS_ODB)
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$< CHECK_NETLIST=$@ $(CHECKS_OPENROAD) scripts/checks/final_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1
+
+# The kit's flops switch Q in zero time, so behind a clock tree Icarus lets a flop take
+# its neighbour's new value. The run-time copy gives Q a delay of 50 ps.
+$(CHECKS)/models/sg13g2_stdcell.v: $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' $< > $@
+	@grep -q 'buf #0.05 (Q' $@
+
+$(CHECKS)/models/sg13g2_liberty.v: $(KIT_TYPICAL_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Each check once on a bad input. The selftest passes when every check fails.
+SELFTEST := $(CHECKS)/selftest
+BAD_INPUTS ?= tests/cases/checks
+
+$(SELFTEST)/damaged.floorplan.odb: $(CHECKS_FLOORPLAN_ODB)
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_DAMAGED=$@ $(CHECKS_OPENROAD) $(BAD_INPUTS)/shrink_core.tcl > $(SELFTEST)/damage.log 2>&1
+
+$(SELFTEST)/ir/VDD.current.csv: $(CHECKS_SIGNOFF)/ir/VDD.current.csv $(CHECKS_SIGNOFF)/ir/VSS.current.csv
+	@mkdir -p $(@D)
+	for net in VDD VSS; do \
+	  awk -F, -v OFS=, 'NR > 1 { $$NF = $$NF * 50 } { print }' $(CHECKS_SIGNOFF)/ir/$$net.current.csv > $(@D)/$$net.current.csv; \
+	done
+
+$(SELFTEST)/no_scan_enable.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	sed '0,/\.SCE([^)]*)/s//.SCE(1'"'"'b0)/' $< > $@
+
+$(SELFTEST)/no_tready.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	sed -e 's/\.\([A-Z]*\)(s_axis_tready)/.\1(damaged_tready)/' -e 's/^ *assign s_axis_tready = .*;//' $< > $@
+
+$(SELFTEST)/no_tvalid.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	sed -e 's/\.\([A-Z]*\)(m_axis_tvalid)/.\1(damaged_tvalid)/' -e 's/^ *assign m_axis_tvalid = .*;//' \
+	  -e 's/^endmodule/ assign m_axis_tvalid = 1'"'"'b0;\nendmodule/' $< > $@
+
+# A check passes the selftest when it runs and finds misses. Failing to run is not enough.
+own-checks-selftest:
+	@wrong=""; \
+	for check in $(OWN_CHECKS); do \
+	  name=$$(echo $$check | tr - _); echo "== $$name on a bad input"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) selftest-$$check || true; \
+	  tail -1 $(SELFTEST)/$$name.rpt 2>/dev/null | grep -q "^$$name: FAIL ([0-9]* miss" || wrong="$$wrong $$name"; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "not failed by a miss on the bad input:$$wrong"; exit 1; fi; \
+	echo "every own check failed on its bad input"
+
+.PHONY: selftest-stage-slack selftest-clock-report selftest-clock-slew selftest-current-density \
+  selftest-scan-shift selftest-reset-xcheck selftest-gate-latency
+
+selftest-stage-slack:
+	$(call own_check,stage_slack,$(SELFTEST),$(call CHECKS_ENV,$(SELFTEST)) \
+	  CHECK_CONSTRAINTS=$(BAD_INPUTS)/negative_slack CHECK_REASONS=$(BAD_INPUTS)/fanout_reasons_empty.tsv \
+	  $(CHECKS_OPENROAD) scripts/checks/stage_slack.tcl)
+
+selftest-clock-report: $(SELFTEST)/damaged.floorplan.odb
+	$(call own_check,clock_report,$(SELFTEST),$(call CHECKS_ENV,$(SELFTEST)) \
+	  CHECK_FLOORPLAN_ODB=$(SELFTEST)/damaged.floorplan.odb $(CHECKS_OPENROAD) scripts/checks/clock_report.tcl)
+
+selftest-clock-slew:
+	$(call own_check,clock_slew,$(SELFTEST),$(call CHECKS_ENV,$(SELFTEST)) \
+	  CHECK_CONSTRAINTS=$(BAD_INPUTS)/sharp_clocks CHECK_MODES=func $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl)
+
+selftest-current-density: $(SELFTEST)/ir/VDD.current.csv
+	$(call own_check,current_density,$(SELFTEST),python3 scripts/checks/current_density.py --odb $(CHECKS_ODB) \
+	  --ir $(SELFTEST)/ir --lef $(TECH_LEF) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
+
+selftest-scan-shift: $(SELFTEST)/no_scan_enable.v $(CHECKS)/models/sg13g2_stdcell.v
+	$(call own_check,scan_shift,$(SELFTEST),python3 scripts/checks/scan_shift.py --netlist $(SELFTEST)/no_scan_enable.v \
+	  --top $(DESIGN) --chains $(CHECKS_CHAINS) --models $(ICARUS_MODELS) --library $(KIT_SRAM_MODELS) \
+	  --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
+
+selftest-reset-xcheck: $(SELFTEST)/no_tready.v $(CHECKS)/models/sg13g2_stdcell.v
+	$(call own_check,reset_xcheck,$(SELFTEST),python3 scripts/checks/reset_xcheck.py --netlist $(SELFTEST)/no_tready.v \
+	  --models $(ICARUS_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
+
+selftest-gate-latency: $(SELFTEST)/no_tvalid.v $(CHECKS)/models/sg13g2_liberty.v
+	$(call own_check,gate_latency,$(SELFTEST),python3 scripts/checks/gate_latency.py --netlist $(SELFTEST)/no_tvalid.v \
+	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
