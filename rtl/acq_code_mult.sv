@@ -18,7 +18,8 @@ module acq_code_mult (
   output logic signed [11:0] prod_im
 );
 
-  // sat(rhe(v, 11)) of a 25-bit sum of products
+  // sat(rhe(v, 11)) of a 25-bit sum of products. The dropped bits round up
+  // above one half, and at exactly one half when the kept value is odd.
   function automatic logic signed [11:0] scale(input logic [24:0] value);
     logic signed [13:0] rounded;
     rounded = value[24:11] + {13'b0, value[10] & (value[11] | (|value[9:0]))};

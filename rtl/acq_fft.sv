@@ -21,6 +21,7 @@ module acq_fft (
 
   // The SRAM output reaches the butterfly three cycles after the read
   // request, so each buffer reads DELAY - 3 words behind the write pointer.
+  // The two addresses therefore never meet in one cycle.
   localparam logic [7:0] DL128_READ_OFFSET = 8'(128 - acq_pkg::SRAM_LATENCY);
   localparam logic [7:0] DL64_READ_OFFSET  = 8'(64 - acq_pkg::SRAM_LATENCY);
 

@@ -27,7 +27,8 @@ module acq_fft_bf2i #(
 
   localparam int COUNT_WIDTH = $clog2(DELAY) + 1;
 
-  // sat(rhe(v, 1)) of a 13-bit sum
+  // sat(rhe(v, 1)) of a 13-bit sum. A half rounds up only onto an even
+  // result, that is when both low bits are set.
   function automatic logic signed [11:0] half(input logic [12:0] value);
     logic [12:0] rounded;
     rounded = {value[12], value[12:1]} + {12'b0, value[1] & value[0]};

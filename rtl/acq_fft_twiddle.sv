@@ -24,7 +24,8 @@ module acq_fft_twiddle #(
   localparam int SHIFT       = 2 * (STAGE - 1);
   localparam int COUNT_WIDTH = 8 - SHIFT;
 
-  // sat(rhe(v, 11)) of a 25-bit sum of products
+  // sat(rhe(v, 11)) of a 25-bit sum of products. The dropped bits round up
+  // above one half, and at exactly one half when the kept value is odd.
   function automatic logic signed [11:0] scale(input logic [24:0] value);
     logic signed [13:0] rounded;
     rounded = value[24:11] + {13'b0, value[10] & (value[11] | (|value[9:0]))};
@@ -106,6 +107,8 @@ module acq_fft_twiddle #(
     end else begin
       start_s1      <= in_start;
       inverse_s1    <= in_inverse;
+      // The lookahead misses the first word after a restart, but that word
+      // always has exponent 0.
       bypass_s1     <= in_start || bypass_s0;
       re_s1         <= in_re;
       im_s1         <= in_im;
