@@ -67,3 +67,41 @@ Findings on the plan
      - IR drop in the sign-off run.
 
 The review also worked through the 18-frame schedule, the zero-Doppler hazard (worst bitrev8(j) − j of 225, 11 cycles of margin), the next user's writes against the last reads, one plane access a cycle, the code banks' free windows, the sorter insert from the registered list, the SRAM read paths and the pin gaps, and found them to hold.
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 11
+     - ``rst_n`` falls just before a ``clk`` edge while a host write to a code bank waits. The engine's read flops clear at once, the arbiter outputs change inside the setup window of the bank's input registers, which are not yet in reset, and a host word lands at the engine's address.
+     - high
+     - Every functional flop, not only the boundary flops, takes the synchronized reset, which asserts at a clock edge. No flop clears between edges, and the reset arcs are timed as recovery and removal from the synchronizer.
+     - Bench runs ``core_reset`` and ``reg_reset``; recovery and removal slack in the sign-off timing.
+   * - 12
+     - A core reset alone held the code window off only after the register domain had seen it, and an access already accepted and waiting up to 4,096 cycles for its bank was erased, so the host waited for a response that never came.
+     - high
+     - The code banks and their arbiter are reset by the register domain, and their pin registers only when both domains are in reset. A core reset alone therefore neither blocks nor drops a code access.
+     - Bench run ``core_reset`` (code accesses during and right after a core reset).
+   * - 13
+     - With all bit masks tied high, a write of 0x00000789 with strobes 0011 over 0x01230456 stored 0x00000789, and strobes 0000 still overwrote the word.
+     - medium
+     - The code banks' bit masks follow the write strobes byte by byte.
+     - Bench run ``codes`` (strobes 0011 and 0000, read back).
+   * - 14
+     - The channelizer resumes at beat 100 of user 2 after a core reset, the engine takes it as beat 0 of user 0, and an early ``s_axis_tlast`` arrives with half B incomplete. The plan gave no rule for the slot, the user number or the report.
+     - medium
+     - The specification settles it. After ``rst_n`` the channelizer restarts at user 0, beat 0. A snapshot ends at its ``s_axis_tlast`` or at beat 255. Missing beats are filled with zeros, extra beats are discarded up to the next ``s_axis_tlast``, the report carries an error bit, and the user number advances once per snapshot. The model follows the same rules.
+     - Case ``length`` in tests/cases, bench run ``length``.
+   * - 15
+     - Equal magnitudes had no defined rank, last entry or hypothesis, and ties are common at noise level.
+     - medium
+     - The specification settles it. The earlier candidate in hardware order wins a tie for rank and for the last entry, and the fold takes A+B when the magnitudes are equal. The model follows the same rules.
+     - Case ``ties`` in tests/cases, run in bench run ``clip``.

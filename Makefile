@@ -1,0 +1,170 @@
+DESIGN := pagosa_acq
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/$(DESIGN)
+export BUILD_DIR
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+# RTL from the design description
+design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+export RTL_FILES := $(call design_key,files)
+export RTL_INCLUDES := $(call design_key,inc)
+export RTL_DEFINES := $(call design_key,defines)
+
+B := $(BUILD_DIR)
+STAMPS := $(B)/stamps
+LOGS := $(B)/logs
+FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
+
+.PHONY: all synth floorplan pdn gplace scan place cts route finish check-floorplan \
+  check-floorplan-bad ci clean FORCE
+
+all: place
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+gplace: $(B)/4_2_scan.odb
+scan: $(B)/4_2_scan.odb
+place: $(B)/4_place.odb
+cts: $(B)/5_cts.odb
+route: $(B)/6_route.odb
+finish: $(B)/6_final.gds
+
+# Stage digests
+# A stage reruns when the digest of its inputs changes: scripts, the previous checkpoint,
+# the RTL for synthesis, and the settings up to the next stage's section, so that a
+# change to a later stage's settings leaves earlier checkpoints alone.
+define digest
+	@mkdir -p $(STAMPS) $(LOGS) $(B)/reports
+	@{ echo "$(RTL_FILES) $(RTL_INCLUDES) $(RTL_DEFINES)"; awk '/^# $(2)/ {exit} {print}' flow/settings.tcl; \
+	  sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs to logs/, shows the log's end if it fails and reports its run time.
+define run
+	@echo "== $(2)"
+	@start=$$(date +%s); \
+	  $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; false; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).seconds
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call digest,$(RTL_FILES) flow/synth.tcl,Floorplan)
+
+$(B)/1_synth.v: $(STAMPS)/synth
+	$(call run,$(YOSYS) -q -c flow/synth.tcl,1_synth)
+	@tail -4 $(B)/reports/1_synth_stat.txt
+
+$(STAMPS)/floorplan: $(B)/1_synth.v FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/floorplan.tcl,Power grid)
+
+$(B)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
+	@cat $(B)/reports/2_floorplan.txt
+
+$(STAMPS)/pdn: $(B)/2_floorplan.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/pdn.tcl,Placement)
+
+$(B)/3_pdn.odb: $(STAMPS)/pdn
+	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
+
+$(STAMPS)/gplace: $(B)/3_pdn.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/gplace.tcl,Scan)
+
+$(B)/4_1_gplace.odb: $(STAMPS)/gplace
+	$(call run,$(OPENROAD) flow/gplace.tcl,4_1_gplace)
+
+$(STAMPS)/scan: $(B)/4_1_gplace.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/scan.tcl,Clock tree)
+
+$(B)/4_2_scan.odb: $(STAMPS)/scan
+	$(call run,$(OPENROAD) flow/scan.tcl,4_2_scan)
+	@cat $(B)/reports/4_2_scan.txt
+
+$(STAMPS)/place: $(B)/4_2_scan.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/dplace.tcl,Clock tree)
+
+$(B)/4_place.odb: $(STAMPS)/place
+	$(call run,$(OPENROAD) flow/dplace.tcl,4_3_place)
+	@grep -h "wns\|Design area" $(LOGS)/4_3_place.log
+
+$(STAMPS)/cts: $(B)/4_place.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/cts.tcl,Routing)
+
+$(B)/5_cts.odb: $(STAMPS)/cts
+	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+	@grep -h "^5_cts\|Design area" $(LOGS)/5_cts.log
+
+$(STAMPS)/groute: $(B)/5_cts.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/groute.tcl,END)
+
+$(B)/6_1_groute.odb: $(STAMPS)/groute
+	$(call run,$(OPENROAD) flow/groute.tcl,6_1_groute)
+	@grep -h "^6_1_groute" $(LOGS)/6_1_groute.log
+
+$(STAMPS)/droute: $(B)/6_1_groute.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/droute.tcl,END)
+
+$(B)/6_route.odb: $(STAMPS)/droute
+	$(call run,$(OPENROAD) flow/droute.tcl,6_2_droute)
+	@grep -h "DRT-0199\|Number of violations" $(LOGS)/6_2_droute.log | tail -2
+
+$(STAMPS)/finish: $(B)/6_route.odb FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/finish.tcl,END)
+
+$(B)/6_final.def: $(STAMPS)/finish
+	$(call run,$(OPENROAD) flow/finish.tcl,6_3_finish)
+	@grep -h "^6_final" $(LOGS)/6_3_finish.log
+
+# GDS, from the DEF and the kit's cell and macro layouts, with KLayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := $(shell awk '/^set sram_masters/,/^}/' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*')
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(B) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
+	$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py,6_4_gds)
+
+# Floorplan and scan targets, on the latest placed database
+PLACED_DB ?= $(firstword $(wildcard $(B)/4_place.odb) $(B)/4_2_scan.odb)
+check-floorplan:
+	DATABASE=$(PLACED_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+# The check must fail on a database with one macro turned.
+TURN_MACRO = read_db $(PLACED_DB); \
+  foreach inst [[ord::get_db_block] getInsts] { \
+    if {[[$$inst getMaster] isBlock] && [string match *u_code1* [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient R180; $$inst setPlacementStatus FIRM } \
+  }; \
+  write_db $(B)/bad/turned.odb
+check-floorplan-bad: $(PLACED_DB)
+	@mkdir -p $(B)/bad
+	@echo '$(TURN_MACRO)' > $(B)/bad/turn_macro.tcl
+	@$(OPENROAD) $(B)/bad/turn_macro.tcl > $(LOGS)/turn_macro.log 2>&1
+	@if DATABASE=$(B)/bad/turned.odb START_DATABASE=$(B)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a database with u_code1 turned"; false; \
+	else \
+	  grep FAIL $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed on u_code1 turned, as it must"; \
+	fi
+
+# Continuous integration: the flow to global placement, with its checks
+ci: $(B)/4_2_scan.odb
+	DATABASE=$(B)/4_2_scan.odb $(OPENROAD) flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,16 @@
+# Environment shared by both modes
+
+# Design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]

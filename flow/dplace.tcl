@@ -1,0 +1,37 @@
+# Repair and detailed placement, at the slow corner
+source flow/common.tcl
+
+read_stage $out/4_2_scan.odb slow
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# Electrical repair
+# Every port that switches gets its own buffer, scan ports included now that they are
+# stitched. test_mode is held at 0 for timing, but the tester still switches it, so it
+# is released while ports are buffered and nets repaired.
+unset_case_analysis [get_ports test_mode]
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+set_case_analysis 0 [get_ports test_mode]
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
+  -match_cell_footprint -skip_last_gasp
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+stage_timing 4_3_place
+report_design_area
+
+write_db $out/4_place.odb

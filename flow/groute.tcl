@@ -1,0 +1,40 @@
+# Global routing, with repair on its parasitics
+source flow/common.tcl
+
+read_stage $out/5_cts.odb {slow fast}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# Capacity
+# Metal2 carries most pin access, so it gives up the most capacity.
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_timing 6_1_groute_before_repair
+
+# Repair on global-route parasitics
+# The whole block routes globally in seconds, so it is routed again after repair rather
+# than incrementally, which spent many minutes dropping clock rules one net at a time.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
+  -match_cell_footprint -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -match_cell_footprint
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_groute.congestion_repair.rpt -verbose
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+stage_timing 6_1_groute
+puts "6_1_groute: hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+
+write_db $out/6_1_groute.odb

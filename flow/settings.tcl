@@ -1,0 +1,116 @@
+# Pagosa-ACQ flow settings, by stage
+
+# Design and kit
+set design pagosa_acq
+set thread_count 4
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Constraints, read by every stage
+set flow_sdc constraints/func.sdc
+
+# Synthesis
+set clock_period_ps 8333
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# ABC takes the delay cells for buffers. They stay free for hold repair.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# Floorplan: outline
+# The outline is sized on the scanned netlist with ties, before any repair, and is
+# fixed once frozen_core is set to the core's {width height} in microns. The margin
+# between core and die is on the cells' grid in both directions.
+set core_utilization 0.56
+set core_aspect 1.5
+set frozen_core {}
+set core_margin {4.8 3.78}
+set site CoreSite
+
+# Floorplan: macros
+# Each plan name is found in the macro's instance path. Rows are filled in this
+# order from the corner they start at, one channel apart.
+set macro_plan {
+  u_ibuf  {RM_IHPSG13_2P_512x32_c2_bm_bist west  R90}
+  u_dl128 {RM_IHPSG13_2P_256x32_c2_bm_bist south MX}
+  u_dl64  {RM_IHPSG13_2P_256x32_c2_bm_bist south MX}
+  u_code0 {RM_IHPSG13_1P_512x32_c2_bm_bist north R0}
+  u_sbuf  {RM_IHPSG13_2P_512x32_c2_bm_bist north R0}
+  u_code1 {RM_IHPSG13_1P_512x32_c2_bm_bist north R0}
+  u_plane {RM_IHPSG13_1P_256x32_c2_bm_bist east  R270}
+}
+set macro_halo 40.0
+set macro_channel 40.0
+# u_plane sits three channels above the south row, which leaves the fold logic a
+# wide corridor round the south-east corner.
+set plane_lift 120.0
+set mouth_depth 40.0
+
+# Floorplan: pins
+set pin_margin 15.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set stream_pins {s_axis_*}
+set report_pins {m_axis_*}
+set register_pins {s_axil_*}
+set clock_reset_pins {clk rst_n s_axil_aclk s_axil_aresetn}
+set scan_pins {scan_en test_mode scan_in* scan_out*}
+
+# Floorplan: tracks, on the cells' grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 14.0
+set macro_strap_offset 4.0
+
+# Placement
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set place_density 0.60
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set max_buffer_percent 20
+
+# Scan
+set scan_chains 12
+set scan_chains_axil 1
+set scan_band 20.0
+set scan_max_length 500
+set synchronizer_pattern *sync*
+
+# Clock tree
+set clock_gate_cell sg13g2_slgcp_1
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set hold_margin 0.03
+
+# Routing
+set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 15
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_iterations 64

@@ -1,0 +1,65 @@
+# Synthesis: RTL to a slow-corner netlist of sg13g2 cells
+yosys -import
+source flow/settings.tcl
+set out $::env(BUILD_DIR)
+set reports $::env(BUILD_DIR)/reports
+
+# Kit views
+set libs [list $stdcell_lib(slow)]
+foreach master $sram_masters {
+  lappend libs $sram_dir/lib/${master}_$sram_corner(slow).lib
+}
+foreach lib $libs {
+  read_liberty -lib -overwrite $lib
+}
+
+# RTL
+set slang_args [list -D SYNTHESIS --top $design --ignore-assertions]
+foreach dir $::env(RTL_INCLUDES) {
+  lappend slang_args -I$dir
+}
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# Generic synthesis, flat
+synth -top $design -flatten -run :fine
+opt -purge
+synth -top $design -run fine:
+
+# Registers keep their RTL names, which carry the pipeline stage.
+yosys rename -wire
+
+# Mapping
+set dont_use {}
+foreach cell [concat $dont_use_cells $delay_cells] {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $stdcell_lib(slow) {*}$dont_use
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $stdcell_lib(slow) {*}$dont_use \
+  -constr $constraints -D $clock_period_ps
+
+splitnets
+opt_clean -purge
+
+# Ties, one cell for each constant pin
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# Checks and reports
+tee -o $reports/1_synth_check.txt check -mapped
+tee -o $reports/1_synth_stat.txt stat -liberty $stdcell_lib(slow)
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
