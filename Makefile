@@ -22,7 +22,7 @@ LOGS := $(B)/logs
 FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 .PHONY: all synth floorplan pdn gplace scan place cts route finish check-floorplan \
-  check-floorplan-bad ci clean FORCE
+  check-floorplan-bad ci signoff clean FORCE
 
 all: place
 
@@ -38,8 +38,8 @@ finish: $(B)/6_final.gds
 
 # Stage digests
 # A stage reruns when the digest of its inputs changes: scripts, the previous checkpoint,
-# the RTL for synthesis, and the settings up to the next stage's section, so that a
-# change to a later stage's settings leaves earlier checkpoints alone.
+# the RTL for synthesis, and the settings up to the next stage's section (END for all
+# of them), so that a change to a later stage's settings leaves earlier checkpoints alone.
 define digest
 	@mkdir -p $(STAMPS) $(LOGS) $(B)/reports
 	@{ echo "$(RTL_FILES) $(RTL_INCLUDES) $(RTL_DEFINES)"; awk '/^# $(2)/ {exit} {print}' flow/settings.tcl; \
@@ -163,8 +163,18 @@ check-floorplan-bad: $(PLACED_DB)
 	fi
 
 # Continuous integration: the flow to global placement, with its checks
-ci: $(B)/4_2_scan.odb
-	DATABASE=$(B)/4_2_scan.odb $(OPENROAD) flow/check_floorplan.tcl
+# Continuous integration: model, bench, coverage and mutants, the flow through
+# global placement and its checks
+ci:
+	scripts/ci.sh
+
+# Sign-off: every stage to GDS, the signoff command, then the project's own checks
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: $(B)/6_final.gds
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log
+	$(MAKE) own-checks
+
+include flow/signoff_checks.mk
 
 clean:
 	rm -rf $(B)

@@ -243,6 +243,8 @@ check pins {
 check layers {
   set signal_ok [expr {$max_signal_layer eq "Metal5" && [regexp {^Metal[1-5]$} $min_signal_layer]}]
   set high_wires 0
+  set top_level [[$tech findLayer Metal5] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       foreach swire [$net getSWires] {
@@ -256,8 +258,10 @@ check layers {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         incr high_wires
       }
     }

@@ -1,16 +1,39 @@
-# Fill and detailed routing
+# Global routing of the repaired placement, fill and detailed routing
 source flow/common.tcl
 
+# The tree is built, so clocks are propagated and port delays count from its mean arrival.
+set ::clock_tree_built 1
 read_stage $out/6_1_groute.odb slow
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Fill goes in before routing, where it routes clean. No decap cells.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_2_droute.congestion.rpt -verbose
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Fill goes in before detailed routing, where it routes clean. No decap cells.
 filler_placement $fill_cells
 global_connect
 check_supplies
 
-detailed_route -output_drc $reports/6_2_droute.drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -droute_end_iter $droute_iterations -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/6_2_droute.drc.rpt \
+  -droute_end_iter $droute_iterations -drc_report_iter_step 5 -verbose 1
+
+# Antennas
+# The guides' estimate misses some nets into the SRAMs by a few percent. Those get
+# diodes in room made by taking the fill out, and are routed again.
+if {[check_antennas -report_file $reports/6_2_droute.antenna_first.rpt]} {
+  remove_fillers
+  repair_antennas -iterations 3 -ratio_margin $antenna_margin
+  check_placement -verbose
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/6_2_droute.drc.rpt \
+    -droute_end_iter $droute_iterations -drc_report_iter_step 5 -verbose 1
+}
 check_antennas -report_file $reports/6_2_droute.antenna.rpt
 
 write_db $out/6_route.odb

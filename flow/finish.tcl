@@ -1,6 +1,8 @@
 # Hand-off views of the routed block
 source flow/common.tcl
 
+# The tree is built, so clocks are propagated and port delays count from its mean arrival.
+set ::clock_tree_built 1
 read_stage $out/6_route.odb {slow fast}
 estimate_parasitics -placement
 stage_timing 6_final

@@ -125,7 +125,7 @@ proc output_net {inst} {
 }
 
 set handle [open $reports/4_2_scan.txt w]
-set chain_file [open $out/scan_chains.txt w]
+set chain_file [open $reports/4_2_scan.chains.txt w]
 set index 0
 foreach chain $stitched {
   lassign $chain clock flops

@@ -111,6 +111,6 @@ set hold_margin 0.03
 
 # Routing
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set antenna_margin 15
+set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_iterations 64
