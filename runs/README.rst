@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwise. Timing figures are the sign-off command's, at the slow corner for setup and the worst corner for hold, with extracted parasitics, unless the stage column says placement. Overflow is global routing's. Area is the standard-cell area without fill, in µm². A record of each run that decided something sits beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Built from
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - r01
+     - RTL of 0959b32
+     - synthesis, depth 16 and 8
+     -
+     -
+     -
+     -
+     -
+     - 626,135 (16), 574,413 (8)
+     - r01-first-synthesis.rst
+   * - r02
+     - RTL of 8aee912, flow of 16f8fc5 with the edits of 2a85390
+     - GDS, full sign-off
+     - −0.946
+     - −7.76
+     - −0.138
+     - 0
+     - 0
+     - 662,280
+     - r02-first-signoff.rst
