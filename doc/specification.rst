@@ -176,3 +176,20 @@ Scan
 ----
 
 Every flop is a scan flop. There are twelve chains, eleven on ``clk`` and one on ``s_axil_aclk``, stitched by placement and balanced, so that no chain exceeds 500 flops at depth 32 and a shift takes under 10 µs at 50 MHz. No chain ends on a synchronizer's first stage. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 50 MHz from the tester.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle at 56% starting utilization. Starting utilization counts the scanned netlist after tie insertion and before any repair, plus the macros, over the core. The frozen netlist has 568,330 µm² of standard cells after scan replacement and 702,762 µm² of macros, so the core needs 1,271,092 / 0.56 = 2,269,807 µm², which is 1,845 × 1,230 µm at 1.5:1. Rounded to the rows and sites and with the core 4.8 µm and 3.78 µm inside the die, the die is 1,860.00 × 1,239.84 µm and the core 1,850.40 × 1,232.28 µm, at 55.7%. The outline is fixed from RTL freeze on and never grows.
+
+The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the west edge (R90, pins east) beside the stream pins. The two delay lines ``u_dl128`` and ``u_dl64`` lie along the south edge (MX, pins north) under FFT stages 1 and 2, with the clock and reset pins between them. ``u_code0``, ``u_sbuf`` and ``u_code1`` lie along the north edge (R0, pins south), where the code multiply reads them, and ``u_plane`` stands on the east edge (R270, pins west) beside the fold, the sorter and the report pins. The AXI4-Lite pins are on the north edge beside ``u_code1``, and the scan and test pins at the south-west corner. Every macro keeps a 40 µm halo, and soft blockages close the channel mouths between macros, since the placer otherwise packs logic there and global routing overflows. The logic region between the macro rows is about 1,450 × 810 µm. The floorplan script places every macro and pin by query and by rule from the outline, so a changed outline moves them.
+
+Power grid
+----------
+
+The supplies are VDD and VSS, with each SRAM's VDDARRAY! on VDD. The standard-cell rails are on Metal1, and the main straps are vertical TopMetal1, joined to the rails by stacked vias. The macros' supply pins are Metal4 stripes, vertical on the R0 and MX macros, which get horizontal Metal5 straps tied up to TopMetal1. On the rotated ``u_ibuf`` and ``u_plane`` the stripes run east to west, parallel to Metal5, so there they are joined straight to the TopMetal1 straps that cross them through Via4 and TopVia1 on small Metal5 pads. Signals use Metal1 to Metal5, so Metal5 power shapes stay over the macros. The block's supply pins are its TopMetal1 straps, which the chip crosses with TopMetal2. The static IR-drop target is 3% per rail from those pins, computed with feed points at the crossings of a VDD and VSS pair every 100 µm, and every strap and via stays within the technology LEF's DC current density.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 8aee912. Later RTL changes need a reason from a report, a review or a failing test.
