@@ -21,8 +21,8 @@ STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
-.PHONY: all synth floorplan pdn gplace scan place cts route finish check-floorplan \
-  check-floorplan-bad ci signoff clean FORCE
+.PHONY: all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
+  check-floorplan check-floorplan-bad ci signoff clean FORCE
 
 all: place
 
@@ -134,11 +134,49 @@ $(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
+  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
+  -rd out_file=$(B)/6_final.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -r $(FLOW_HOME)/util/def2stream.py
+
 $(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
-	$(call run,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py,6_4_gds)
+	$(call run,$(STREAM),6_4_gds)
+
+# ECO on the routed block: the last repairs, timed with the parasitics of a sign-off
+# run on this same database, then the final views and the GDS again
+ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+eco: $(B)/6_final.gds
+	$(call run,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl,6_5_eco)
+	@grep -h "^6_5_eco" $(LOGS)/6_5_eco.log
+	$(call run,$(STREAM),6_6_gds)
+
+# Feed points for the IR-drop check, at the chip's assumed TopMetal2 crossings
+sources: signoff/$(DESIGN).sources.toml
+signoff/$(DESIGN).sources.toml: $(B)/6_final.odb flow/power_sources.tcl
+	DATABASE=$< SOURCES=$@ $(OPENROAD) flow/power_sources.tcl
+
+# Hand-off views. The SPEF comes from the sign-off run on this database, and each
+# Liberty model is written in a session with its own corner alone.
+VIEWS := build/views
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+views: $(B)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(B)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(B)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN)_fast.spef
+	$(call run,VIEW=lef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_lef)
+	$(call run,VIEW=sdc MODE=func VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_sdc_func)
+	$(call run,VIEW=sdc MODE=shift VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_sdc_shift)
+	$(call run,VIEW=liberty CORNER=slow VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_lib_slow)
+	$(call run,VIEW=liberty CORNER=fast VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_lib_fast)
+	@ls $(VIEWS)
+
+# Layout picture for the README
+picture: runs/layout.png
+runs/layout.png: $(B)/6_final.odb flow/picture.tcl
+	DATABASE=$< DRAWING=$(B)/layout.mvg $(OPENROAD) flow/picture.tcl
+	convert -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf mvg:$(B)/layout.mvg -colors 32 png8:$@
 
 # Floorplan and scan targets, on the latest placed database
 PLACED_DB ?= $(firstword $(wildcard $(B)/4_place.odb) $(B)/4_2_scan.odb)

@@ -12,6 +12,7 @@ proc read_kit {corners} {
     read_lef $sram_dir/lef/$master.lef
   }
   define_corners {*}$corners
+  set ::flow_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner $stdcell_lib($corner)
     foreach master $sram_masters {
@@ -50,6 +51,30 @@ proc read_constraints {} {
     error "$flow_sdc: $message"
   }
   source $platform_dir/setRC.tcl
+  corner_parasitics
+}
+
+# Wire capacitance by corner
+# Sign-off extracts the slow corner with 1.12 times the rules' nominal capacitance and
+# the fast corner with 0.88 times. The platform's layer values are scaled the same way,
+# so that hold is repaired against nearly the parasitics that it is signed off with.
+proc corner_parasitics {} {
+  global platform_dir corner_cap_scale
+  set handle [open $platform_dir/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach corner $::flow_corners {
+    set scale [dict get $corner_cap_scale $corner]
+    foreach line $lines {
+      if {![regexp {^(set_layer_rc|set_wire_rc) (.*)$} $line -> command options]} continue
+      set index [lsearch -exact $options -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset options $index [expr {[lindex $options $index] * $scale}]
+      }
+      $command {*}$options -corner $corner
+    }
+  }
 }
 
 proc read_stage {db_file corners} {

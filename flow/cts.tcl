@@ -4,40 +4,253 @@ source flow/common.tcl
 read_stage $out/4_place.odb {slow fast}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
-
-# Clock gates
-# Each gate moves to the middle of the registers it clocks, so that its tree starts
-# there. Left where the placer put it, beside its enable logic, the datapath gate's
-# tree ran 2.7 mm from root to sink and the free trees got nanoseconds of delay
-# buffers to match.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Middle of the registers behind a net, clock gates followed through to theirs
+proc register_centre {net} {
+  global clock_gate_cell
   set sum_x 0
   set sum_y 0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
   }
-  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# A buffer placed at x y (DBU) that takes over the given loads of their net, returned
+proc add_stage {loads cell x y name} {
+  set pins [lmap iterm $loads {sta_pin $iterm}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+  set driver [[[lindex $loads 0] getNet] getFirstOutput]
+  [$driver getInst] setSourceType NETLIST
+  [$driver getNet] setSourceType NETLIST
+  return $driver
+}
+
+# Clock trunks
+# Each clock port drives a buffer at its pin and a trunk to the middle of the registers
+# that it clocks, where the clock gates of that clock are placed side by side. Each gate
+# drives one buffer beside it for its registers, and one for its SRAMs, and the free
+# registers and SRAMs get the same at the end of the trunk. Every branch then starts
+# at the same point, and its tree is built from there. Left to itself, the tree builder
+# took the gates for macro pins, reached them by an H-tree across the whole die, and
+# padded the free registers with 2.2 ns of delay buffers to match.
+set trunk_cell sg13g2_buf_16
+set macro_head_cell sg13g2_buf_8
+set row [dbu 3.78]
+set branch_heads {}
+set macro_heads {}
+
+proc split_loads {loads} {
+  set registers {}
+  set macros {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $macros]
+}
+
+foreach clock_port {clk s_axil_aclk} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  lassign [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox] box
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [register_centre $port_net] centre_x centre_y
+
+  set gates {}
+  set free {}
+  foreach iterm [net_loads $port_net] {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend free $iterm
+    }
+  }
+
+  # Root at the pin, then repeaters up to the centre
+  set driver [add_stage [net_loads $port_net] $trunk_cell $pin_x [expr {$pin_y + 2 * $row}] ${clock_port}_root]
+  set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+  set repeaters [expr {int($length / [dbu $cts_trunk_distance])}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set x [expr {round($pin_x + $fraction * ($centre_x - $pin_x))}]
+    set y [expr {round($pin_y + $fraction * ($centre_y - $pin_y))}]
+    set driver [add_stage [net_loads [$driver getNet]] $trunk_cell $x $y ${clock_port}_trunk_$index]
+  }
+  set driver [add_stage [net_loads [$driver getNet]] $trunk_cell $centre_x $centre_y ${clock_port}_centre]
+
+  # Gates and their heads at the centre
+  set offset 0
+  foreach gate $gates {
+    set x [expr {$centre_x + $offset}]
+    $gate setLocation $x [expr {$centre_y + 2 * $row}]
+    lassign [split_loads [net_loads [[$gate findITerm GCLK] getNet]]] registers macros
+    set head [add_stage $registers $trunk_cell $x [expr {$centre_y + 3 * $row}] [$gate getName]_head]
+    lappend branch_heads [$head getInst]
+    if {[llength $macros]} {
+      set head [add_stage $macros $macro_head_cell $x [expr {$centre_y + 4 * $row}] [$gate getName]_macro_head]
+      lappend macro_heads [$head getInst]
+    }
+    incr offset [dbu 15]
+  }
+  lassign [split_loads $free] registers macros
+  if {[llength $registers]} {
+    set head [add_stage $registers $trunk_cell $centre_x [expr {$centre_y - $row}] ${clock_port}_free_head]
+    lappend branch_heads [$head getInst]
+  }
+  if {[llength $macros]} {
+    set head [add_stage $macros $macro_head_cell $centre_x [expr {$centre_y - 2 * $row}] ${clock_port}_free_macro_head]
+    lappend macro_heads [$head getInst]
+  }
 }
 detailed_placement
 
-# Clock tree
+# Branch trees
 # The kit's fanout limit of 8 holds on the tree too, so leaves are clustered by 8.
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+# SRAMs have trees of their own, not balanced against the registers, so their clock
+# pins come early. That helps their read paths and the hold of their inputs.
+set branch_nets {}
+foreach head [concat $branch_heads $macro_heads] {
+  lappend branch_nets [[[$head findITerm X] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -no_insertion_delay -repair_clock_nets
+
+# Fanout on the tree
+# A small tree can come back with a root that drives more than 8 buffers. Its loads are
+# split between new buffers beside it.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [net_loads $net]
+  if {[llength $loads] <= $cts_cluster_size} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x y
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  set index 0
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+  foreach pair $ordered {
+    lappend split([expr {$index * $groups / [llength $loads]}]) [lindex $pair 1]
+    incr index
+  }
+  for {set part 0} {$part < $groups} {incr part} {
+    add_stage $split($part) [lindex $cts_buffers end] $x [expr {$y + ($part + 1) * $row}] [$net getName]_split_$part
+  }
+  array unset split
+}
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # Port delays now count from the tree's mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Branch balance
+# Each branch's registers are brought to the latest branch's mean at the slow corner,
+# one buffer at a time ahead of the branch's head.
+proc branch_of {inst heads} {
+  while {$inst ni $heads} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      set clock [$inst findITerm A]
+    }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return $inst
+}
+
+proc branch_means {heads} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set head [branch_of [[sta::sta_to_db_pin $pin] getInst] $heads]
+      if {$head ne ""} {
+        dict lappend times "$clock [$head getName]" [dict get $corners slow]
+      }
+    }
+  }
+  set means {}
+  dict for {key values} $times {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
+  }
+  return $means
+}
+
+# s_axil_aclk's branches count its source latency at the middle of its window, so they
+# are brought level with clk but never set the target.
+set added 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set means [branch_means $branch_heads]
+  set latest 0.0
+  dict for {key mean} $means {
+    if {[lindex $key 0] eq "clk"} {
+      set latest [expr {max($latest, $mean)}]
+    }
+  }
+  set moved 0
+  dict for {key mean} $means {
+    lassign $key clock name
+    if {$latest - $mean < $cts_balance_step} continue
+    set head [$block findInst $name]
+    lassign [[[[[$head findITerm A] getNet] getFirstOutput] getInst] getLocation] x y
+    add_stage [list [$head findITerm A]] $cts_balance_buffer $x [expr {$y + $row}] ${name}_delay_$added
+    incr added
+    incr moved
+  }
+  if {!$moved} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set means [branch_means $branch_heads]
+dict for {key mean} $means {
+  puts [format "5_cts: branch %-40s %-12s mean %.3f ns" {*}[lreverse $key] $mean]
+}
+puts "5_cts: $added buffers to balance the branches"
+set_placement_padding -global -left 0 -right 0
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -47,6 +260,7 @@ report_clock_skew > $reports/5_cts.skew.txt
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
   -match_cell_footprint -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -match_cell_footprint
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

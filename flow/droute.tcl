@@ -23,11 +23,13 @@ detailed_route -output_drc $reports/6_2_droute.drc.rpt \
   -droute_end_iter $droute_iterations -drc_report_iter_step 5 -verbose 1
 
 # Antennas
-# The guides' estimate misses some nets into the SRAMs by a few percent. Those get
-# diodes in room made by taking the fill out, and are routed again.
-if {[check_antennas -report_file $reports/6_2_droute.antenna_first.rpt]} {
+# The guides' estimate misses some nets into the SRAMs by a few percent, and a net
+# rerouted round new diodes can break the rule again. Such nets get diodes in room made
+# by taking the fill out and are routed again, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file $reports/6_2_droute.antenna_$round.rpt]} break
   remove_fillers
-  repair_antennas -iterations 3 -ratio_margin $antenna_margin
+  repair_antennas -iterations 1 -ratio_margin $antenna_margin
   check_placement -verbose
   filler_placement $fill_cells
   global_connect

@@ -25,6 +25,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_foot
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
   -match_cell_footprint -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -match_cell_footprint
+
+# Hold buffers load the nets that they split, which repair_design has not seen yet.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -2,7 +2,7 @@
 
 # Design and kit
 set design pagosa_acq
-set thread_count 4
+set thread_count 8
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -11,6 +11,7 @@ set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
+set corner_cap_scale {slow 1.12 fast 0.88}
 set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -37,7 +38,7 @@ set abc_load_ff 6.0
 # between core and die is on the cells' grid in both directions.
 set core_utilization 0.56
 set core_aspect 1.5
-set frozen_core {}
+set frozen_core {1850.40 1232.28}
 set core_margin {4.8 3.78}
 set site CoreSite
 
@@ -104,10 +105,13 @@ set synchronizer_pattern *sync*
 set clock_gate_cell sg13g2_slgcp_1
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
-set hold_margin 0.03
+set cts_trunk_distance 250
+set cts_balance_buffer sg13g2_buf_2
+set cts_balance_step 0.06
+set hold_margin 0.1
 
 # Routing
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

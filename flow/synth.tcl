@@ -24,13 +24,20 @@ foreach define $::env(RTL_DEFINES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Generic synthesis, flat
-synth -top $design -flatten -run :fine
+# Generic synthesis
+# Registers are named inside their own modules before the hierarchy is flattened.
+# Flattened first, a register took the name of the top-level net that it drives
+# (u_fold.magnitude_s7 became candidate_magnitude) and lost its pipeline stage.
+synth -top $design -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+yosys rename -wire
+flatten
 opt -purge
 synth -top $design -run fine:
-
-# Registers keep their RTL names, which carry the pipeline stage.
-yosys rename -wire
 
 # Mapping
 set dont_use {}

@@ -36,3 +36,23 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 662,280
      - r02-first-signoff.rst
+   * - r03
+     - RTL of 8aee912, flow with the rebuilt clock trees
+     - GDS, slack, clocks, electrical and antenna checks
+     - −0.258
+     - −0.47
+     - −0.024
+     - 0
+     - 0
+     - 579,876 (synthesis)
+     - r05-eco.rst
+   * - r05
+     - r03 with the ECO of flow/eco.tcl
+     - GDS, full sign-off (DRC not finished before landing)
+     - +0.002
+     - 0
+     - +0.053
+     - 0
+     - not judged
+     - 579,876 (synthesis)
+     - r05-eco.rst

@@ -1,0 +1,40 @@
+r03 and r05: rebuilt clock trees and the ECO
+============================================
+
+Run r02 lost its setup and hold to the clock tree. For r03 the tree was rebuilt: each clock has a trunk from its pin to the middle of its registers, the clock gates sit side by side at the end of the trunk, each gate drives one buffer for its registers and one for its SRAMs, and the branches are levelled one buffer at a time. Every branch of both clocks now arrives 2.9 to 3.0 ns after the edge at the slow corner, against 4.2 ns (ungated clk), 3.2 ns (gated clk) and 1.2 ns (s_axil_aclk) in r02. Synthesis now renames registers before flattening, so registers keep their stage names. Hold is repaired at the slow and fast corners with 0.1 ns of margin, design repair runs again after global route, and antennas get up to three rounds of repair.
+
+r05 is r03 after ``flow/eco.tcl``: repair of design, setup and hold on the routed database with the sign-off command's parasitics, untouched cells locked, changed nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r02
+     - r03
+     - r05
+   * - setup, func, slow
+     - −0.946 ns, 23 endpoints
+     - −0.258 ns, 2 endpoints
+     - +0.002 ns
+   * - hold, worst corner
+     - −0.138 ns
+     - −0.024 ns
+     - +0.053 ns
+   * - slew over 1 ns
+     - 17 pins
+     - 8 pins
+     - 0
+   * - port skew
+     - 0.637 ns
+     - pass
+     - pass
+   * - clock-pin slew, typical
+     - 241 ps, 5 pins
+     - 153 ps, 1 pin
+     - 180 ps, 1 pin
+   * - antenna
+     - 1 net
+     - 0
+     - 0
+
+The full sign-off of r05 passed structure, crossings, equiv, rtl, gatesim, slack, electrical, antenna, routing, grid, ir and power. It failed lvs, because the GDS had been streamed before the last ECO edits (1,598 Metal5 shapes and 204 clock cells differ from the database), so the GDS must be streamed again from the ECO database. DRC had not finished when the work landed. The ECO that made r05 also held a clock-slew step for ``u_stream.u_ibuf.rd_data_s3[16]``, which raised that pin from 153 to 180 ps and was then taken out of ``flow/eco.tcl``, so the committed script has not yet been rerun. The fix planned for that pin is a buffer placed at the register, since its tree buffer stands 700 µm away.
