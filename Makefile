@@ -21,6 +21,8 @@ STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
+
+.PHONY: stream
 .PHONY: all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
   check-floorplan check-floorplan-bad ci signoff clean FORCE
 
@@ -140,6 +142,11 @@ STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
   -r $(FLOW_HOME)/util/def2stream.py
 
 $(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
+	$(call run,$(STREAM),6_4_gds)
+
+# Stream the GDS again from the DEF as it stands, after an edit of the database
+stream: $(B)/klayout.lyt
+	@mkdir -p $(LOGS)
 	$(call run,$(STREAM),6_4_gds)
 
 # ECO on the routed block: the last repairs, timed with the parasitics of a sign-off

@@ -37,4 +37,4 @@ r05 is r03 after ``flow/eco.tcl``: repair of design, setup and hold on the route
      - 0
      - 0
 
-The full sign-off of r05 passed structure, crossings, equiv, rtl, gatesim, slack, electrical, antenna, routing, grid, ir and power. It failed lvs, because the GDS had been streamed before the last ECO edits (1,598 Metal5 shapes and 204 clock cells differ from the database), so the GDS must be streamed again from the ECO database. DRC had not finished when the work landed. The ECO that made r05 also held a clock-slew step for ``u_stream.u_ibuf.rd_data_s3[16]``, which raised that pin from 153 to 180 ps and was then taken out of ``flow/eco.tcl``, so the committed script has not yet been rerun. The fix planned for that pin is a buffer placed at the register, since its tree buffer stands 700 µm away.
+The full sign-off of r05 passed structure, crossings, equiv, rtl, gatesim, slack, electrical, antenna, routing, grid, ir and power. It failed lvs and the database check of drc, because the GDS in the run folder was the one from before the ECO (1,598 Metal5 shapes and 204 cells differed from the database). Streamed again from the ECO's DEF with ``make stream``, the GDS passes lvs (13 of 13 items, run ``--only lvs``). The kit's DRC deck on that GDS had not finished when the work landed. The ECO that made r05 also held a clock-slew step for ``u_stream.u_ibuf.rd_data_s3[16]``, which raised that pin from 153 to 180 ps and was then taken out of ``flow/eco.tcl``, so the committed script has not yet been rerun. The fix planned for that pin is a buffer placed at the register, since its tree buffer stands 700 µm away.
