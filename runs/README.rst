@@ -48,11 +48,11 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - r05-eco.rst
    * - r05
      - r03 with the ECO of flow/eco.tcl
-     - GDS, full sign-off (DRC not finished before landing)
+     - GDS, full sign-off; DRC, LVS and IR at the feed points judged again with ``--only``
      - +0.002
      - 0
      - +0.053
      - 0
-     - not judged
+     - 0
      - 579,876 (synthesis)
      - r05-eco.rst

@@ -1,4 +1,4 @@
-include = "signoff/pagosa_acq.limits.toml"
+include = ["signoff/pagosa_acq.limits.toml", "signoff/pagosa_acq.sources.toml"]
 design = "design.json"
 patience = 4
 
