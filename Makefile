@@ -37,6 +37,7 @@ place: $(B)/4_place.odb
 cts: $(B)/5_cts.odb
 route: $(B)/6_route.odb
 finish: $(B)/6_final.gds
+eco: $(B)/6_final.gds
 
 # Stage digests
 # A stage reruns when the digest of its inputs changes: scripts, the previous checkpoint,
@@ -105,25 +106,37 @@ $(B)/5_cts.odb: $(STAMPS)/cts
 	@grep -h "^5_cts\|Design area" $(LOGS)/5_cts.log
 
 $(STAMPS)/groute: $(B)/5_cts.odb FORCE
-	$(call digest,$< $(FLOW_COMMON) flow/groute.tcl,END)
+	$(call digest,$< $(FLOW_COMMON) flow/groute.tcl,ECO)
 
 $(B)/6_1_groute.odb: $(STAMPS)/groute
 	$(call run,$(OPENROAD) flow/groute.tcl,6_1_groute)
 	@grep -h "^6_1_groute" $(LOGS)/6_1_groute.log
 
 $(STAMPS)/droute: $(B)/6_1_groute.odb FORCE
-	$(call digest,$< $(FLOW_COMMON) flow/droute.tcl,END)
+	$(call digest,$< $(FLOW_COMMON) flow/droute.tcl,ECO)
 
 $(B)/6_route.odb: $(STAMPS)/droute
 	$(call run,$(OPENROAD) flow/droute.tcl,6_2_droute)
 	@grep -h "DRT-0199\|Number of violations" $(LOGS)/6_2_droute.log | tail -2
 
-$(STAMPS)/finish: $(B)/6_route.odb FORCE
-	$(call digest,$< $(FLOW_COMMON) flow/finish.tcl,END)
+# Parasitics of the route, for the ECO
+$(STAMPS)/extract: $(B)/6_route.odb FORCE
+	$(call digest,$< flow/extract.tcl,END)
 
-$(B)/6_final.def: $(STAMPS)/finish
-	$(call run,$(OPENROAD) flow/finish.tcl,6_3_finish)
-	@grep -h "^6_final" $(LOGS)/6_3_finish.log
+$(B)/parasitics/6_route/slow.spef: $(STAMPS)/extract
+	$(call run,EXTRACT_DB=$(B)/6_route.odb EXTRACT_OUT=$(B)/parasitics/6_route $(OPENROAD) flow/extract.tcl,6_5_extract)
+
+# ECO on the routed block: clock-pin buffers and the last repairs, timed with parasitics
+# extracted from the route, then the changed nets routed again. ECO_PARASITICS may
+# name the parasitics folder of a sign-off run on this same route instead.
+ECO_PARASITICS ?= $(B)/parasitics/6_route
+export ECO_PARASITICS
+$(STAMPS)/eco: $(B)/6_route.odb $(B)/parasitics/6_route/slow.spef FORCE
+	$(call digest,$< $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl $(wildcard $(ECO_PARASITICS)/*.spef),END)
+
+$(B)/6_final.def: $(STAMPS)/eco
+	$(call run,$(OPENROAD) flow/eco.tcl,6_5_eco)
+	@grep -h "^6_5_eco" $(LOGS)/6_5_eco.log
 
 # GDS, from the DEF and the kit's cell and macro layouts, with KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -148,14 +161,6 @@ $(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
 stream: $(B)/klayout.lyt
 	@mkdir -p $(LOGS)
 	$(call run,$(STREAM),6_4_gds)
-
-# ECO on the routed block: the last repairs, timed with the parasitics of a sign-off
-# run on this same database, then the final views and the GDS again
-ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-eco: $(B)/6_final.gds
-	$(call run,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl,6_5_eco)
-	@grep -h "^6_5_eco" $(LOGS)/6_5_eco.log
-	$(call run,$(STREAM),6_6_gds)
 
 # Feed points for the IR-drop check, at the chip's assumed TopMetal2 crossings
 sources: signoff/$(DESIGN).sources.toml

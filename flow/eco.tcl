@@ -1,4 +1,6 @@
-# Last repairs on the routed block, timed with a sign-off run's parasitics
+# ECO on the routed block: a buffer beside each register clock pin whose edge is too
+# slow, the last repairs of design rules, setup and hold, and the changed nets routed
+# again. Timing uses parasitics extracted from the routed wires.
 source flow/common.tcl
 
 set ::clock_tree_built 1
@@ -7,9 +9,18 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 dict for {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set parasitics $::env(ECO_PARASITICS)
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+
+# Parasitics of each corner, from flow/extract.tcl or a sign-off run on this route
+proc read_parasitics {folder} {
+  foreach corner $::flow_corners {
+    set files [glob -nocomplain $folder/$corner.spef $folder/${corner}_*.spef]
+    if {[llength $files] != 1} {
+      error "$folder: [llength $files] SPEF files for corner $corner"
+    }
+    read_spef -corner $corner [lindex $files 0]
+  }
+}
+read_parasitics $::env(ECO_PARASITICS)
 stage_timing 6_5_eco_before
 puts "6_5_eco_before: hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 set block [ord::get_db_block]
@@ -33,16 +44,57 @@ set before [net_pins]
 remove_fillers
 global_route -start_incremental -congestion_report_file $reports/6_5_eco.congestion.rpt
 
-# Repairs
 # Only new and resized cells may move, so everything else is locked while they are
 # legalized.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
 }
+
+# Clock pins
+# A register whose clock pin is over eco_clock_pin_slew at the slow corner gets a
+# buffer beside it, one for each group of such registers on a leaf net, placed at their
+# middle. The pins that run r05 flagged stood up to 700 um from a trunk buffer.
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {[get_property $pin slew_max] <= $eco_clock_pin_slew} continue
+  dict lappend clock_pins [[$iterm getNet] getName] $iterm
+}
+set added 0
+dict for {name iterms} $clock_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [microns [expr {$sum_x / [llength $iterms]}]]
+  set y [microns [expr {$sum_y / [llength $iterms]}]]
+  set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/CLK"}]
+  insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clkbuf_$added -net_name eco_clkbuf_${added}_net
+  # The buffer and its net get a number appended to their names, so they are found
+  # from the first load.
+  set net [[lindex $iterms 0] getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  $buffer setSourceType NETLIST
+  $net setSourceType NETLIST
+  $net setSigType [[$block findNet $name] getSigType]
+  puts "6_5_eco: clock buffer [$buffer getName] at $x $y for [llength $iterms] pins of $name:\
+    [join [lmap iterm $iterms {[$iterm getInst] getName}] { }]"
+  incr added
+}
+puts "6_5_eco: $added clock-pin buffers"
+
+# Repairs
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -89,10 +141,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $reports/6_5_eco.antenna.rpt
 
-estimate_parasitics -placement
-stage_timing 6_5_eco
-
 write_def $out/6_final.def
 write_verilog $out/6_final.v
 write_verilog -include_pwr_gnd $out/6_final_pg.v
 write_db $out/6_final.odb
+
+# Timing of the result, extracted in a session of its own
+exec env EXTRACT_DB=$out/6_final.odb EXTRACT_OUT=$out/parasitics/6_final \
+  openroad -no_init -no_splash -exit flow/extract.tcl >& $out/logs/6_5_eco_extract.log
+read_parasitics $out/parasitics/6_final
+stage_timing 6_5_eco
+puts "6_5_eco: hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

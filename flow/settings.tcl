@@ -118,3 +118,18 @@ set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_iterations 64
+# ECO on the routed block
+# Parasitics come from the kit's OpenRCX rules, with the capacitance of each corner
+# scaled by corner_cap_scale, unless ECO_PARASITICS names a folder of a sign-off run.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# A register's clock pin whose slew at the slow corner is over this figure gets a buffer
+# of its own beside it. The specification allows 150 ps at the typical corner; on run
+# r05 the worst pin read 222 ps slow for 180 ps typical, and the next 187 ps slow while
+# under 150 ps typical.
+set eco_clock_pin_slew 0.180
+set eco_clock_buffer sg13g2_buf_4
+# The flow's port budgets count from a reference register chosen with both corners
+# loaded, which on run r06 stood 45 ps earlier at the slow corner than the one that
+# sign-off chose. The setup margin covers that on the input paths.
+set eco_setup_margin 0.12
+set eco_hold_margin 0.05
