@@ -220,9 +220,13 @@ ci:
 
 # Sign-off: every stage to GDS, the signoff command, then the project's own checks
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# The own checks run whatever the command's verdict, and either failing fails the target.
+SIGNOFF_FLAGS ?=
 signoff: $(B)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 include flow/signoff_checks.mk
 

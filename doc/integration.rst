@@ -13,6 +13,8 @@ Clocks
 
 ``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``, and it must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The macro's timing closes across that whole window in both directions, and nothing outside it is allowed. There is no synchronizer between the two clocks.
 
+The macro's own clock trees insert 2.57 to 3.13 ns from the ``clk`` pin to the registers at the slow corner (mean 2.83 ns) and 1.07 to 1.34 ns at the fast corner (mean 1.18 ns). ``s_axil_aclk`` reaches its registers 2.92 to 2.98 ns after its pin at the slow corner and 1.19 to 1.24 ns at the fast one. The SRAM clock pins are clocked about 1.4 ns (slow) and 0.6 ns (fast) ahead of the register mean, on purpose, for the read paths. The chip's tree should deliver the macro's clocks early by the mean insertion, so that the registers are balanced with the chip's own. The Liberty models carry these latencies in their port arcs. These figures come from run r07.
+
 Resets
 ------
 

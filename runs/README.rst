@@ -56,3 +56,24 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 579,876 (synthesis)
      - r05-eco.rst
+   * - r06
+     - r03's route with the ECO stage as first written, setup margin 0.05 ns
+     - GDS, sign-off stopped after slack and clocks
+     - −0.019
+     - −0.02
+     - pass
+     - 0
+     - not judged
+     -
+     - r07-signoff-pass.rst
+   * - r07
+     - r03's route with the ECO stage of 0a043ab, setup margin 0.12 ns
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.036
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 668,213
+     - r07-signoff-pass.rst
+
