@@ -63,4 +63,6 @@ Figures
 
 r07's full run (``signoff run signoff/pagosa_acq.toml --record``) passed every check, with DRC clean over the kit's 862 rules, LVS clean, IR drop 0.31% (VDD) and 0.30% (VSS) at the planned feed points, and 58.0 mW on the workload at the typical corner. It wrote ``runs/signoff.csv``. The project's own checks (``make own-checks``) all pass on r07 (``r07-stage-slack.txt``, ``r07-clocks.txt``). The current-density check first ran while the command was still computing IR drop, found no current file and failed as it must, and passed when run again once the file was there. r06 was stopped once its slack and clocks results were in, so its DRC, LVS and IR were not judged.
 
+``make signoff`` in a clean clone of commit 4d64ebd then rebuilt every stage from the RTL and repeated r07 exactly: the same ECO lines (2 clock-pin buffers, 86 nets routed again, flow WNS +0.044 ns), SIGNOFF PASS with every figure equal to the record (record 17 of 17), and every own check passing, in 52 minutes on 8 threads. The lock check was not applicable in that clone, since the clone stood outside the project's workspace; it passed in the r07 run.
+
 Not checked: the sign-off command notes that density was not checked in DRC, that the SRAMs are black boxes to DRC and LVS, and that IR drop is static with ideal supplies at the feed points.
