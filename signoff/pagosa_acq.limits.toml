@@ -81,3 +81,8 @@ max = 4608
 [[goal]]
 figure = "bench_batch_cycles"
 max = 19000
+
+# Outline fixed at RTL freeze: die 1,860.00 x 1,239.84 um, 1.5:1 at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2306103
