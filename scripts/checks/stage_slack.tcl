@@ -21,24 +21,93 @@ proc stage_of {cell_name} {
   return [list $path -]
 }
 
+# A net that nothing reads: none at all, or no cell input or output port on it
+proc unread {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] ne "INPUT"} {
+      return 0
+    }
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Class of an endpoint with no constrained path. The known classes are cells that the
+# layout adds beside the logic and SRAM read bits that no logic takes. Any other one
+# lacks a constraint.
+proc unconstrained_class {pin} {
+  if {[get_property $pin is_port]} {
+    return other
+  }
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_ANTENNACELL"} {
+    return "antenna diodes"
+  }
+  set term [$inst findITerm [get_property $pin lib_pin_name]]
+  if {[get_property $pin direction] ne "output" || ![unread [$term getNet]]} {
+    return other
+  }
+  if {[$master isBlock]} {
+    return "unread SRAM outputs"
+  }
+  set library_cell [get_property $cell liberty_cell]
+  if {![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]} {
+    return other
+  }
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![llength [get_property $input clocks]]} {
+      return other
+    }
+  }
+  return "clock-tree dummy loads"
+}
+
+proc count_of {counts class} {
+  return [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
+}
+
+# Total, with a count for each class
+proc by_class {counts classes} {
+  set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+  return "$total ([join [lmap class $classes {concat [count_of $counts $class] $class}] {, }])"
+}
+
 # Endpoints by stage
 # Recovery at the reset pins is left to sign-off, since the table is of setup slack, and
 # so are the scan pins, whose paths count in the shift mode.
 foreach pin [all_registers -async_pins] {
-  set skipped([get_full_name $pin]) 1
+  set skipped([get_full_name $pin]) reset
 }
 foreach pin [get_pins -hierarchical -filter "lib_pin_name == SCD || lib_pin_name == SCE"] {
-  set skipped([get_full_name $pin]) 1
+  set skipped([get_full_name $pin]) scan
 }
-set unconstrained 0
+set left_out {}
+set unconstrained {}
+set strays {}
 set endpoints {}
 set worst {}
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
-  if {[info exists skipped($name)]} continue
+  if {[info exists skipped($name)]} {
+    dict incr left_out $skipped($name)
+    continue
+  }
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || $slack > 1e6} {
-    incr unconstrained
+    set class [unconstrained_class $pin]
+    dict incr unconstrained $class
+    if {$class eq "other"} {
+      lappend strays [list [string map {\\ {}} $name] endpoint]
+    }
     continue
   }
   if {[get_property $pin is_port]} {
@@ -57,6 +126,31 @@ foreach pin [sta::endpoints] {
   if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
     dict set worst $key [list $slack $pin]
   }
+}
+
+# Inputs with no constrained path
+# An input can lose its delay while every endpoint keeps a constrained path, because each
+# register that takes an input has register fan-in as well. So the inputs are searched too.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set clock_port([get_full_name $source]) 1
+  }
+}
+set block [ord::get_db_block]
+set untimed_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[info exists clock_port($name)]} continue
+  if {[llength [find_timing_paths -from $port -path_delay max -group_path_count 1]]} continue
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    set class "held by case analysis"
+  } elseif {[unread [[$block findBTerm $name] getNet]]} {
+    set class unread
+  } else {
+    set class other
+    lappend strays [list $name input]
+  }
+  dict incr untimed_inputs $class
 }
 if {![dict size $worst]} {
   error "no constrained endpoint in mode $mode"
@@ -77,8 +171,18 @@ foreach key [lsort -dictionary [dict keys $worst]] {
     [string map {\\ {}} [get_full_name $pin]] $from]
 }
 say "Worst setup slack by pipeline stage, mode $mode, corner [corner_name $corner], with extracted parasitics"
-say "Endpoints with no constrained path: $unconstrained"
+say "Endpoints with no constrained path: [by_class $unconstrained \
+  {"clock-tree dummy loads" "unread SRAM outputs" "antenna diodes" other}]"
+say "Inputs with no constrained path: [by_class $untimed_inputs {"held by case analysis" unread other}]"
+say "Left to sign-off: [count_of $left_out reset] reset pins and [count_of $left_out scan] scan pins"
 say
+if {[llength $strays]} {
+  say "Pins with no constrained path and no known class"
+  say
+  table {Pin Kind Status} [lmap stray $strays {list {*}$stray MISS}]
+  say
+  incr misses [llength $strays]
+}
 table {Instance Stage Endpoints "Slack (ns)" Status "Worst endpoint" "Its startpoint"} $rows
 
 # Loads of each register output, counted through buffers, since repair splits a net
