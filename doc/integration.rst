@@ -1,31 +1,324 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. This note lists what the chip must provide and what it can rely on.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r07, the signed-off run, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
 
 Views
 -----
 
-``make views`` builds the hand-off set into ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode, and Liberty timing models at the slow and fast corners, each written in a session with one corner loaded. The Liberty models come from the routed layout with the functional SDC.
+``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode (``func`` and ``shift``), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout with the functional SDC, in a session that loads only its own corner. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+
+Outline and pins
+----------------
+
+The macro is a 1.5:1 rectangle. Its LEF obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins, so the chip can route TopMetal2 across it freely. Signal pins are 0.4 × 0.8 µm shapes at the die edge, and the spans below run from the first pin centre to the last.
+
+.. list-table:: Outline and pins (run r07, LEF view)
+   :header-rows: 1
+
+   * - Item
+     - Edge
+     - Layer
+     - Count
+     - Position (µm)
+   * - die
+     -
+     -
+     -
+     - 1,860.00 × 1,239.84
+   * - core
+     -
+     -
+     -
+     - 1,850.40 × 1,232.28, inset 4.80 from east and west and 3.78 from north and south
+   * - ``s_axis_*``
+     - west
+     - Metal3
+     - 35
+     - y = 883.3 to 1,027.7
+   * - ``m_axis_*``
+     - east
+     - Metal3
+     - 67
+     - y = 694.7 to 999.2
+   * - ``s_axil_*`` without its clock and reset
+     - north
+     - Metal2
+     - 108
+     - x = 1,619.5 to 1,839.4
+   * - ``clk``, ``rst_n``, ``s_axil_aclk``, ``s_axil_aresetn``
+     - south
+     - Metal2
+     - 4
+     - x = 983.5 to 991.2
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - south
+     - Metal2
+     - 26
+     - x = 24.0 to 245.3
+   * - VDD straps
+     - full height
+     - TopMetal1
+     - 24
+     - 2.2 wide, x = 56.2 + 75.6·k
+   * - VSS straps
+     - full height
+     - TopMetal1
+     - 25
+     - 2.2 wide, x = 18.4 + 75.6·k
+
+Supply
+------
+
+The macro has one supply pair, VDD and VSS. The SRAM array supplies are tied to VDD inside. The supply pins are the vertical TopMetal1 straps listed above, which run the full height of the die. The chip connects them with horizontal TopMetal2 lines and TopVia2 at the crossings.
+
+The macro's static IR-drop limit of 3% per rail is its own share, measured from its TopMetal1 pins. The chip grid's drop to those pins comes on top and is the chip's budget. Sign-off computed the drop with ideal supplies at the crossings of an assumed chip grid, one VDD and one VSS line every 100 µm, the two lines 50 µm apart. ``signoff/pagosa_acq.sources.toml`` lists the feed points. A chip grid with other positions or a wider pitch must be checked again.
+
+.. list-table:: Feed points and static IR drop (run r07, sign-off check ir, typical corner 1.20 V, with the power given below)
+   :header-rows: 1
+
+   * -
+     - VDD
+     - VSS
+   * - assumed TopMetal2 lines
+     - 13, y = 25 + 100·k µm
+     - 12, y = 75 + 100·k µm
+   * - feed points
+     - 312
+     - 300
+   * - worst drop
+     - 0.31% (3.78 mV)
+     - 0.30% (3.60 mV)
+   * - at (µm)
+     - (403.0, 906.7)
+     - (376.8, 911.3)
 
 Clocks
 ------
 
-``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``, and it must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The macro's timing closes across that whole window in both directions, and nothing outside it is allowed. There is no synchronizer between the two clocks.
+``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``. It must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The SDC of both modes gives ``s_axil_aclk`` exactly that window as source latency, and the macro's timing between the two clocks is closed across the whole window and nowhere outside it. There is no synchronizer between them.
 
-The macro's own clock trees insert 2.57 to 3.13 ns from the ``clk`` pin to the registers at the slow corner (mean 2.83 ns) and 1.07 to 1.34 ns at the fast corner (mean 1.18 ns). ``s_axil_aclk`` reaches its registers 2.92 to 2.98 ns after its pin at the slow corner and 1.19 to 1.24 ns at the fast one. The SRAM clock pins are clocked about 1.4 ns (slow) and 0.6 ns (fast) ahead of the register mean, on purpose, for the read paths. The chip's tree should deliver the macro's clocks early by the mean insertion, so that the registers are balanced with the chip's own. The Liberty models carry these latencies in their port arcs. These figures come from run r07.
+The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate.
+
+.. list-table:: Clock insertion delay in ns (run r07, clock report of the project's own checks)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - slow
+     - registers
+     - 4,255
+     - 2.573
+     - 2.826
+     - 3.125
+   * - ``clk``
+     - slow
+     - SRAM
+     - 11
+     - 0.973
+     - 1.426
+     - 1.790
+   * - ``clk``
+     - fast
+     - registers
+     - 4,255
+     - 1.065
+     - 1.180
+     - 1.340
+   * - ``clk``
+     - fast
+     - SRAM
+     - 11
+     - 0.413
+     - 0.583
+     - 0.722
+   * - ``s_axil_aclk``
+     - slow
+     - registers
+     - 94
+     - 2.917
+     - 2.960
+     - 2.979
+   * - ``s_axil_aclk``
+     - fast
+     - registers
+     - 94
+     - 1.189
+     - 1.222
+     - 1.238
 
 Resets
 ------
 
-Both resets are asynchronous, active low, and synchronized inside the macro. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``s_axil_aresetn`` for at least 4 ``s_axil_aclk`` cycles, with both clocks running. After ``rst_n`` the channelizer must restart at beat 0 of user 0, since the snapshot stream carries no user number. Neither reset clears the code memories.
+Both resets are asynchronous and active low, and each is synchronized inside the macro in every domain that it reaches. Both clocks must run while a reset is held. The interface specification (section Resets) says what each reset clears.
 
-Ports and pins
---------------
+.. list-table:: Reset lengths (interface specification, section Resets)
+   :header-rows: 1
 
-The snapshot stream pins are on the west edge, the report stream pins on the east edge, the AXI4-Lite pins on the north edge, the clocks and resets on the south edge between the two delay-line memories, and the scan and test pins at the south-west corner. Port budgets at the pins, counted from the mean clock arrival at the macro's registers, are 3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*`` (into 20 fF), 7.5 ns for ``s_axil_*`` against ``s_axil_aclk``, and 5 ns for every port in scan shift at 50 MHz. In functional operation ``scan_en`` and ``test_mode`` must be tied low.
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 4 ``clk`` cycles (33.3 ns)
+   * - ``s_axil_aresetn``
+     - 4 ``s_axil_aclk`` cycles (66.7 ns)
+
+After ``rst_n`` the channelizer must restart at beat 0 of user 0, since the snapshot stream carries no user number. Neither reset clears the code memories.
+
+Port timing
+-----------
+
+The Liberty models give the timing at the pins, counted from the edge at the clock pin. The SDC's budgets, which sign-off met, are 3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*`` into 20 fF, and 7.5 ns for ``s_axil_*``, each counted from the mean register arrival of its clock.
+
+The holds on ``m_axis_tready`` and on the snapshot stream are large, because they count from the ``clk`` pin and the registers behind them see the edge a whole insertion delay later. A driver whose clock is balanced with the macro's registers launches that much later too, which covers them. The register interface's inputs pass through more logic, which its 7.5 ns budget allows, so their setups are longer and their holds negative. Resets have a setup arc and no hold. Clock to output is read at 23.4 fF, the table point just above the SDC's loads of 20 fF on ``m_axis_*`` and 10 fF elsewhere.
+
+.. list-table:: Input setup and hold in ns (run r07, Liberty models; the larger of rise and fall, worst pin of the group)
+   :header-rows: 1
+
+   * - Inputs
+     - Clock
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - ``clk``
+     - 1.32
+     - 1.84
+     - 0.44
+     - 0.82
+   * - ``m_axis_tready``
+     - ``clk``
+     - 0.72
+     - 1.83
+     - 0.18
+     - 0.78
+   * - ``s_axil_*`` inputs
+     - ``s_axil_aclk``
+     - 4.12
+     - −0.80
+     - 1.56
+     - −0.34
+   * - ``rst_n``
+     - ``clk``
+     - −1.88
+     -
+     - −0.82
+     -
+   * - ``s_axil_aresetn``
+     - ``s_axil_aclk``
+     - −2.03
+     -
+     - −0.84
+     -
+   * - ``s_axil_aresetn``
+     - ``clk``
+     - −1.78
+     -
+     - −0.77
+     -
+   * - ``scan_in[10:0]``
+     - ``clk``
+     - −1.01
+     - 1.56
+     - −0.49
+     - 0.69
+   * - ``scan_in[11]``
+     - ``s_axil_aclk``
+     - 1.10
+     - −0.99
+     - 0.42
+     - −0.37
+
+.. list-table:: Clock to output in ns with 23.4 fF on the pin (run r07, Liberty models; fastest to slowest pin of the group)
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Slow
+     - Fast
+   * - ``s_axis_tready``
+     - ``clk``
+     - 4.09 to 4.21
+     - 1.65 to 1.69
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - ``clk``
+     - 3.33 to 4.00
+     - 1.38 to 1.65
+   * - ``s_axil_*`` outputs
+     - ``s_axil_aclk``
+     - 6.09 to 8.09
+     - 2.51 to 3.21
+   * - ``scan_out[10:0]``
+     - ``clk``
+     - 3.39 to 4.23
+     - 1.41 to 1.73
+   * - ``scan_out[11]``
+     - ``s_axil_aclk``
+     - 6.02 to 6.03
+     - 2.45 to 2.46
+
+Some pins have no arc. The constant bits of ``m_axis_tdata`` (39:38, 47:42 and 63:53) and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` are driven by tie cells. Bits 1:0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not read. ``scan_en`` and ``test_mode`` are held at 0 by the functional SDC, and the chip must hold them low in functional operation.
+
+Scan
+----
+
+Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. The tester shifts with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 MHz, with ``s_axil_aclk`` in the same window behind ``clk`` as in functional operation. The shift SDC gives every port a budget of 5 ns. The Liberty models cover only the functional mode, so the chip's scan timing must use the netlist, the SPEF and the shift SDC.
+
+.. list-table:: Scan chains (run r07, scan-shift check of the project's own checks)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Shift at 50 MHz
+   * - 0 and 5
+     - ``clk``
+     - 386
+     - 7.72 µs
+   * - 1 to 4 and 6 to 10
+     - ``clk``
+     - 387
+     - 7.74 µs
+   * - 11
+     - ``s_axil_aclk``
+     - 94
+     - 1.88 µs
 
 Power
 -----
 
-The supply pins are the macro's vertical TopMetal1 straps, VDD and VSS. The chip connects them with TopMetal2, which the macro does not use. The macro's static IR-drop target of 3% per rail is its own budget, measured from its TopMetal1 pins with feed points at the assumed TopMetal2 crossings, one VDD and VSS pair every 100 µm. The chip grid's drop comes on top and is the chip's budget. Signals use Metal1 to Metal5 only.
+Power was computed on the bench's sustained ``workload`` run, one user every 4,608 cycles, in the functional mode at the typical corner (1.20 V, 25 °C). Its activity comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Power on the workload in mW (run r07, sign-off check power)
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - clock network
+     - 13.90
+   * - registers
+     - 22.62
+   * - combinational logic
+     - 10.50
+   * - SRAM macros
+     - 10.97
+   * - total
+     - 57.99
+   * - of which leakage
+     - 0.01
+
+What sign-off leaves unchecked
+------------------------------
+
+Run r07 passed every sign-off check, but these were not checked and are left to the chip:
+
+* metal density, which the DRC run did not check;
+* the inside of the SRAM macros, which are black boxes to DRC and LVS;
+* dynamic IR drop, since only static drop was computed, with ideal supplies at the assumed feed points;
+* glitch power, as above.
