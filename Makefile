@@ -23,7 +23,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 
 .PHONY: stream
-.PHONY: all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
+.PHONY: release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
   check-floorplan check-floorplan-bad ci signoff clean FORCE
 
 all: place
@@ -167,22 +167,7 @@ sources: signoff/$(DESIGN).sources.toml
 signoff/$(DESIGN).sources.toml: $(B)/6_final.odb flow/power_sources.tcl
 	DATABASE=$< SOURCES=$@ $(OPENROAD) flow/power_sources.tcl
 
-# Hand-off views. The SPEF comes from the sign-off run on this database, and each
-# Liberty model is written in a session with its own corner alone.
-VIEWS := build/views
-VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-views: $(B)/6_final.gds
-	@mkdir -p $(VIEWS)
-	cp $(B)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(B)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN)_slow.spef
-	cp $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN)_fast.spef
-	$(call run,VIEW=lef VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_lef)
-	$(call run,VIEW=sdc MODE=func VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_sdc_func)
-	$(call run,VIEW=sdc MODE=shift VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_sdc_shift)
-	$(call run,VIEW=liberty CORNER=slow VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_lib_slow)
-	$(call run,VIEW=liberty CORNER=fast VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,7_lib_fast)
-	@ls $(VIEWS)
+include flow/views.mk
 
 # Layout picture for the README
 picture: runs/layout.png
@@ -229,6 +214,12 @@ signoff: $(B)/6_final.gds
 	exit $$status
 
 include flow/signoff_checks.mk
+
+# Release: sign-off, then the hand-off views and their checks
+release:
+	status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory view-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(B)
