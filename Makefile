@@ -23,7 +23,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 
 .PHONY: stream
-.PHONY: release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
+.PHONY: clock-tree-report correlation release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
   check-floorplan check-floorplan-bad ci signoff clean FORCE
 
 all: place
@@ -168,6 +168,23 @@ signoff/$(DESIGN).sources.toml: $(B)/6_final.odb flow/power_sources.tcl
 	DATABASE=$< SOURCES=$@ $(OPENROAD) flow/power_sources.tcl
 
 include flow/views.mk
+
+# Clock tree figures of the placed tree and of the routed block
+clock-tree-report: $(B)/5_cts.odb $(B)/6_final.odb
+	$(call run,DATABASE=$(B)/5_cts.odb STAGE=5_cts $(OPENROAD) flow/clock_tree_report.tcl,5_cts_clock_tree)
+	@cat $(B)/reports/5_cts.clock_tree.txt
+	$(call run,DATABASE=$(B)/6_final.odb SPEF_DIR=$(B)/parasitics/6_final STAGE=6_final \
+	  $(OPENROAD) flow/clock_tree_report.tcl,6_final_clock_tree)
+	@cat $(B)/reports/6_final.clock_tree.txt
+
+# Flow timing of the final block against the sign-off run's, by the flow's method of
+# timing and by the revised one
+correlation: $(B)/6_final.odb
+	for method in flow revised; do \
+	  METHOD=$$method DATABASE=$(B)/6_final.odb SPEF_DIR=$(B)/parasitics/6_final SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    $(OPENROAD) flow/correlation.tcl > $(LOGS)/correlation_$$method.log 2>&1 || { tail -20 $(LOGS)/correlation_$$method.log; exit 1; }; \
+	  cat $(B)/reports/correlation_$$method.txt; \
+	done
 
 # Layout picture for the README
 picture: runs/layout.png

@@ -26,6 +26,12 @@ if {!([info exists ::scan_pins_free] && $::scan_pins_free)} {
 source [file join [file dirname [info script]] environment.tcl]
 source /opt/signoff/sdc.tcl
 
+# With both corners loaded at once, the flow takes the register that sign-off takes at
+# the slow corner alone, so that setup is repaired against sign-off's port budgets.
+if {[info commands ::flow_at_mean_arrival] ne ""} {
+  proc at_mean_arrival {clock} { return [::flow_at_mean_arrival $clock] }
+}
+
 # Snapshot stream (clk)
 set outside [at_mean_arrival clk]
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]

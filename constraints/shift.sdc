@@ -21,6 +21,12 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 source [file join [file dirname [info script]] environment.tcl]
 source /opt/signoff/sdc.tcl
 
+# With both corners loaded at once, the flow takes the register that sign-off takes at
+# the slow corner alone, so that setup is repaired against sign-off's port budgets.
+if {[info commands ::flow_at_mean_arrival] ne ""} {
+  proc at_mean_arrival {clock} { return [::flow_at_mean_arrival $clock] }
+}
+
 # Ports on clk, 5 ns from the tester
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready rst_n scan_en test_mode

@@ -27,7 +27,7 @@ proc read_kit {corners} {
 # stage, because the constraint it carries would silently vanish.
 proc read_constraints {} {
   global flow_sdc platform_dir
-  set ::scan_pins_free 1
+  set ::scan_pins_free [expr {![info exists ::scan_pins_held]}]
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::sdc_$command
     proc ::$command {args} [string map [list COMMAND $command] {

@@ -9,9 +9,11 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set stdcell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
-set corner_cap_scale {slow 1.12 fast 0.88}
+set sram_corner(typ) typ_1p20V_25C
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
 set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
