@@ -76,4 +76,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 668,213
      - r07-signoff-pass.rst
-
+   * - r08
+     - RTL of 8aee912, flow of commit bf1eda4 (branch ``closure-r08``): scan pin pocket, clock trees by zone, revised timing method
+     - detailed routing's global route, stopped with overflow
+     - −2.171 (global route)
+     - −17.81 (global route)
+     - +0.023 (global route)
+     - 134
+     - not judged
+     - not recorded
+     - r08-clock-trees.rst
