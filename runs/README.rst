@@ -86,3 +86,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - not judged
      - not recorded
      - r08-clock-trees.rst
+   * - r09
+     - clean clone of commit 625d412 (release 1.0), flow of r07
+     - GDS, full sign-off, own checks, views and view checks: SIGNOFF PASS
+     - +0.036
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 668,213
+     - r09-release.rst
