@@ -1,19 +1,19 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r07, the signed-off run, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r09, the release run, built from a clean clone, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
 
 Views
 -----
 
-``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode (``func`` and ``shift``), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout with the functional SDC, in a session that loads only its own corner. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode (``func`` and ``shift``), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
 
 Outline and pins
 ----------------
 
 The macro is a 1.5:1 rectangle. Its LEF obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins, so the chip can route TopMetal2 across it freely. Signal pins are 0.4 × 0.8 µm shapes at the die edge, and the spans below run from the first pin centre to the last.
 
-.. list-table:: Outline and pins (run r07, LEF view)
+.. list-table:: Outline and pins (run r09, LEF view)
    :header-rows: 1
 
    * - Item
@@ -74,7 +74,7 @@ The macro has one supply pair, VDD and VSS. The SRAM array supplies are tied to 
 
 The macro's static IR-drop limit of 3% per rail is its own share, measured from its TopMetal1 pins. The chip grid's drop to those pins comes on top and is the chip's budget. Sign-off computed the drop with ideal supplies at the crossings of an assumed chip grid, one VDD and one VSS line every 100 µm, the two lines 50 µm apart. ``signoff/pagosa_acq.sources.toml`` lists the feed points. A chip grid with other positions or a wider pitch must be checked again.
 
-.. list-table:: Feed points and static IR drop (run r07, sign-off check ir, typical corner 1.20 V, with the power given below)
+.. list-table:: Feed points and static IR drop (run r09, sign-off check ir, typical corner 1.20 V, with the power given below)
    :header-rows: 1
 
    * -
@@ -98,9 +98,9 @@ Clocks
 
 ``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``. It must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The SDC of both modes gives ``s_axil_aclk`` exactly that window as source latency, and the macro's timing between the two clocks is closed across the whole window and nowhere outside it. There is no synchronizer between them.
 
-The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate.
+The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate, and the chip applies its own 5% early and late derate to them.
 
-.. list-table:: Clock insertion delay in ns (run r07, clock report of the project's own checks)
+.. list-table:: Clock insertion delay in ns (run r09, clock report of the project's own checks)
    :header-rows: 1
 
    * - Clock
@@ -175,9 +175,13 @@ Port timing
 
 The Liberty models give the timing at the pins, counted from the edge at the clock pin. The SDC's budgets, which sign-off met, are 3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*`` into 20 fF, and 7.5 ns for ``s_axil_*``, each counted from the mean register arrival of its clock.
 
-The holds on ``m_axis_tready`` and on the snapshot stream are large, because they count from the ``clk`` pin and the registers behind them see the edge a whole insertion delay later. A driver whose clock is balanced with the macro's registers launches that much later too, which covers them. The register interface's inputs pass through more logic, which its 7.5 ns budget allows, so their setups are longer and their holds negative. Resets have a setup arc and no hold. Clock to output is read at 23.4 fF, the table point just above the SDC's loads of 20 fF on ``m_axis_*`` and 10 fF elsewhere.
+The holds on ``m_axis_tready`` and on the snapshot stream are large, because they count from the ``clk`` pin and the registers behind them see the edge a whole insertion delay later. A driver whose clock is balanced with the macro's registers launches that much later too, which covers them. The register interface's inputs pass through more logic, which its 7.5 ns budget allows, so their setups are longer and their holds negative. Clock to output is read at 23.4 fF, the table point just above the SDC's loads of 20 fF on ``m_axis_*`` and 10 fF elsewhere.
 
-.. list-table:: Input setup and hold in ns (run r07, Liberty models; the larger of rise and fall, worst pin of the group)
+The clock-to-output arcs carry no derate, like the clock-tree paths, and the chip applies its own 5% early and late derate to them. The setup and hold arcs time paths inside the macro, which the chip's derate never reaches, so they already carry the block's 5% variation and the chip adds no derate to those checks. Every check arc is a single value, taken at the slew that the SDC's driver (``sg13g2_buf_4``) gives the pin, and will not follow a slower edge at the chip.
+
+Resets have a setup arc and no hold. The SDC bounds each reset from its pin to the synchronizers with ``set_max_delay`` (8.333 ns for ``rst_n``, 16.666 ns for ``s_axil_aresetn``, input delay included), and that bound has no Liberty arc. The chip must bound ``rst_n`` and ``s_axil_aresetn`` itself.
+
+.. list-table:: Input setup and hold in ns (run r09, Liberty models; the larger of rise and fall, worst pin of the group)
    :header-rows: 1
 
    * - Inputs
@@ -188,54 +192,54 @@ The holds on ``m_axis_tready`` and on the snapshot stream are large, because the
      - Hold fast
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
      - ``clk``
-     - 1.32
-     - 1.84
-     - 0.44
-     - 0.82
+     - 1.69
+     - 1.96
+     - 0.59
+     - 0.88
    * - ``m_axis_tready``
      - ``clk``
-     - 0.72
-     - 1.83
-     - 0.18
-     - 0.78
+     - 1.07
+     - 1.96
+     - 0.32
+     - 0.84
    * - ``s_axil_*`` inputs
      - ``s_axil_aclk``
-     - 4.12
-     - −0.80
-     - 1.56
-     - −0.34
+     - 4.63
+     - −0.49
+     - 1.76
+     - −0.21
    * - ``rst_n``
      - ``clk``
-     - −1.88
+     - −1.70
      -
-     - −0.82
+     - −0.74
      -
    * - ``s_axil_aresetn``
      - ``s_axil_aclk``
-     - −2.03
-     -
-     - −0.84
-     -
-   * - ``s_axil_aresetn``
-     - ``clk``
-     - −1.78
+     - −1.86
      -
      - −0.77
      -
+   * - ``s_axil_aresetn``
+     - ``clk``
+     - −1.59
+     -
+     - −0.69
+     -
    * - ``scan_in[10:0]``
      - ``clk``
-     - −1.01
-     - 1.56
-     - −0.49
-     - 0.69
+     - −0.77
+     - 1.69
+     - −0.40
+     - 0.74
    * - ``scan_in[11]``
      - ``s_axil_aclk``
-     - 1.10
-     - −0.99
-     - 0.42
-     - −0.37
+     - 1.46
+     - −0.71
+     - 0.56
+     - −0.26
 
-.. list-table:: Clock to output in ns with 23.4 fF on the pin (run r07, Liberty models; fastest to slowest pin of the group)
+.. list-table:: Clock to output in ns with 23.4 fF on the pin (run r09, Liberty models; fastest to slowest pin of the group)
    :header-rows: 1
 
    * - Outputs
@@ -244,24 +248,24 @@ The holds on ``m_axis_tready`` and on the snapshot stream are large, because the
      - Fast
    * - ``s_axis_tready``
      - ``clk``
-     - 4.09 to 4.21
-     - 1.65 to 1.69
+     - 4.04 to 4.16
+     - 1.64 to 1.68
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``clk``
-     - 3.33 to 4.00
-     - 1.38 to 1.65
+     - 3.28 to 3.95
+     - 1.36 to 1.64
    * - ``s_axil_*`` outputs
      - ``s_axil_aclk``
-     - 6.09 to 8.09
-     - 2.51 to 3.21
+     - 6.05 to 8.04
+     - 2.49 to 3.20
    * - ``scan_out[10:0]``
      - ``clk``
-     - 3.39 to 4.23
-     - 1.41 to 1.73
+     - 3.34 to 4.18
+     - 1.39 to 1.71
    * - ``scan_out[11]``
      - ``s_axil_aclk``
-     - 6.02 to 6.03
-     - 2.45 to 2.46
+     - 5.97 to 5.98
+     - 2.44
 
 Some pins have no arc. The constant bits of ``m_axis_tdata`` (39:38, 47:42 and 63:53) and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` are driven by tie cells. Bits 1:0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not read. ``scan_en`` and ``test_mode`` are held at 0 by the functional SDC, and the chip must hold them low in functional operation.
 
@@ -270,7 +274,7 @@ Scan
 
 Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. The tester shifts with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 MHz, with ``s_axil_aclk`` in the same window behind ``clk`` as in functional operation. The shift SDC gives every port a budget of 5 ns. The Liberty models cover only the functional mode, so the chip's scan timing must use the netlist, the SPEF and the shift SDC.
 
-.. list-table:: Scan chains (run r07, scan-shift check of the project's own checks)
+.. list-table:: Scan chains (run r09, scan-shift check of the project's own checks)
    :header-rows: 1
 
    * - Chains
@@ -295,7 +299,7 @@ Power
 
 Power was computed on the bench's sustained ``workload`` run, one user every 4,608 cycles, in the functional mode at the typical corner (1.20 V, 25 °C). Its activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload in mW (run r07, sign-off check power)
+.. list-table:: Power on the workload in mW (run r09, sign-off check power)
    :header-rows: 1
 
    * - Group
@@ -316,7 +320,7 @@ Power was computed on the bench's sustained ``workload`` run, one user every 4,6
 What sign-off leaves unchecked
 ------------------------------
 
-Run r07 passed every sign-off check, but these were not checked and are left to the chip:
+Run r09 passed every sign-off check and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;
