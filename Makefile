@@ -99,11 +99,13 @@ $(B)/4_place.odb: $(STAMPS)/place
 	@grep -h "wns\|Design area" $(LOGS)/4_3_place.log
 
 $(STAMPS)/cts: $(B)/4_place.odb FORCE
-	$(call digest,$< $(FLOW_COMMON) flow/cts.tcl,Routing)
+	$(call digest,$< $(FLOW_COMMON) flow/cts.tcl flow/clock_tree_report.tcl,Routing)
 
 $(B)/5_cts.odb: $(STAMPS)/cts
 	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
 	@grep -h "^5_cts\|Design area" $(LOGS)/5_cts.log
+	$(call run,DATABASE=$@ STAGE=5_cts $(OPENROAD) flow/clock_tree_report.tcl,5_cts_clock_tree)
+	@cat $(B)/reports/5_cts.clock_tree.txt
 
 $(STAMPS)/groute: $(B)/5_cts.odb FORCE
 	$(call digest,$< $(FLOW_COMMON) flow/groute.tcl,ECO)
@@ -132,11 +134,14 @@ $(B)/parasitics/6_route/slow.spef: $(STAMPS)/extract
 ECO_PARASITICS ?= $(B)/parasitics/6_route
 export ECO_PARASITICS
 $(STAMPS)/eco: $(B)/6_route.odb $(B)/parasitics/6_route/slow.spef FORCE
-	$(call digest,$< $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl $(wildcard $(ECO_PARASITICS)/*.spef),END)
+	$(call digest,$< $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/clock_tree_report.tcl $(wildcard $(ECO_PARASITICS)/*.spef),END)
 
 $(B)/6_final.def: $(STAMPS)/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,6_5_eco)
 	@grep -h "^6_5_eco" $(LOGS)/6_5_eco.log
+	$(call run,DATABASE=$(B)/6_final.odb SPEF_DIR=$(B)/parasitics/6_final STAGE=6_final \
+	  $(OPENROAD) flow/clock_tree_report.tcl,6_final_clock_tree)
+	@cat $(B)/reports/6_final.clock_tree.txt
 
 # GDS, from the DEF and the kit's cell and macro layouts, with KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -169,7 +174,7 @@ signoff/$(DESIGN).sources.toml: $(B)/6_final.odb flow/power_sources.tcl
 
 include flow/views.mk
 
-# Clock tree figures of the placed tree and of the routed block
+# Clock tree figures of the placed tree and of the routed block, again
 clock-tree-report: $(B)/5_cts.odb $(B)/6_final.odb
 	$(call run,DATABASE=$(B)/5_cts.odb STAGE=5_cts $(OPENROAD) flow/clock_tree_report.tcl,5_cts_clock_tree)
 	@cat $(B)/reports/5_cts.clock_tree.txt
@@ -178,7 +183,7 @@ clock-tree-report: $(B)/5_cts.odb $(B)/6_final.odb
 	@cat $(B)/reports/6_final.clock_tree.txt
 
 # Flow timing of the final block against the sign-off run's, by the flow's method of
-# timing and by the revised one
+# timing and by the method of the flow before run r10
 correlation: $(B)/6_final.odb
 	for method in flow revised; do \
 	  METHOD=$$method DATABASE=$(B)/6_final.odb SPEF_DIR=$(B)/parasitics/6_final SIGNOFF_OUT=$(SIGNOFF_OUT) \

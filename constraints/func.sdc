@@ -5,15 +5,25 @@ create_clock -name clk -period 8.333 [get_ports clk]
 
 # s_axil_aclk is clk divided by two in the chip's clock unit. Its period is exactly twice
 # clk's, so the edges line up, and it reaches the pins 0 to 1.0 ns after its clk edge.
+# The window is one delay of the clock unit, common to every s_axil_aclk register here
+# and to the chip's AXI4-Lite master. It is set as a source latency at its middle, and
+# its half width is added to the uncertainty between the two clocks, for setup and hold
+# in both directions, which times every crossing as the window's early and late ends
+# would. An early and a late source latency instead would give every path from
+# s_axil_aclk to s_axil_aclk the whole 1.0 ns as skew, the AXI4-Lite port paths among
+# them, since the timer removes common pessimism only inside the tree.
 create_clock -name s_axil_aclk -period 16.666 [get_ports s_axil_aclk]
-set_clock_latency -source -early 0.0 [get_clocks s_axil_aclk]
-set_clock_latency -source -late 1.0 [get_clocks s_axil_aclk]
+set_clock_latency -source 0.5 [get_clocks s_axil_aclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 0.75
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 0.55
+}
 
 # Test pins
 # Scan and the reset bypass are off in functional mode.

@@ -3,16 +3,21 @@
 # Clocks, both from the tester
 create_clock -name clk -period 20.0 [get_ports clk]
 
-# The window of s_axil_aclk behind clk is kept from the functional mode.
+# The window of s_axil_aclk behind clk, 0 to 1.0 ns, is kept from the functional mode,
+# and set the same way: a source latency at its middle, and its half width added to the
+# uncertainty between the two clocks.
 create_clock -name s_axil_aclk -period 20.0 [get_ports s_axil_aclk]
-set_clock_latency -source -early 0.0 [get_clocks s_axil_aclk]
-set_clock_latency -source -late 1.0 [get_clocks s_axil_aclk]
+set_clock_latency -source 0.5 [get_clocks s_axil_aclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 0.75
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 0.55
+}
 
 # Test pins
 # Shift holds scan enable and the reset bypass on.

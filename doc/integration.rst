@@ -96,7 +96,7 @@ The macro's static IR-drop limit of 3% per rail is its own share, measured from 
 Clocks
 ------
 
-``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``. It must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The SDC of both modes gives ``s_axil_aclk`` exactly that window as source latency, and the macro's timing between the two clocks is closed across the whole window and nowhere outside it. There is no synchronizer between them.
+``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``. It must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The SDC of both modes sets that window as a source latency of 0.5 ns, its middle, with its half width of 0.5 ns added to the uncertainty of every path between the two clocks, so the macro's timing between the two clocks is closed across the whole window and nowhere outside it. The window is the same edge for every ``s_axil_aclk`` register, the chip's AXI4-Lite master included, so paths from ``s_axil_aclk`` to ``s_axil_aclk`` carry no part of it. There is no synchronizer between them.
 
 The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate, and the chip applies its own 5% early and late derate to them.
 

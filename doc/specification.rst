@@ -163,7 +163,7 @@ The engine has priority on the code banks, and a host access waits for a free cy
 Clocks and resets
 -----------------
 
-``clk`` (8.333 ns) clocks the core, both streams and every SRAM. ``s_axil_aclk`` (16.667 ns) clocks the AXI4-Lite slave and its registers. It is ``clk`` divided by two in the chip's clock unit, rising with every other ``clk`` rise, and it reaches the pins 0 to 1.0 ns after the ``clk`` edge that it is aligned with. The two clocks are timed together, and the SDC gives ``s_axil_aclk`` that window as source latency at every corner. Transfers between them use a four-phase request and acknowledge whose outcome does not depend on which edge captures them, so no synchronizer is needed.
+``clk`` (8.333 ns) clocks the core, both streams and every SRAM. ``s_axil_aclk`` (16.667 ns) clocks the AXI4-Lite slave and its registers. It is ``clk`` divided by two in the chip's clock unit, rising with every other ``clk`` rise, and it reaches the pins 0 to 1.0 ns after the ``clk`` edge that it is aligned with. The two clocks are timed together. The SDC sets that window as a source latency at its middle, 0.5 ns, and adds its half width to the uncertainty of every path between the two clocks, at every corner, so each crossing is timed at both ends of the window, and paths from ``s_axil_aclk`` to ``s_axil_aclk`` carry none of it. Transfers between them use a four-phase request and acknowledge whose outcome does not depend on which edge captures them, so no synchronizer is needed.
 
 Each reset port is sampled by a two-flop synchronizer in each domain that it reaches, and every functional flop takes the synchronized reset, which asserts and releases at a clock edge. No flop is cleared between clock edges, so an assertion can never reach an SRAM pin or the other domain untimed. In ``test_mode`` each synchronizer passes its port straight through, so that scan controls the resets. The effect of each reset at the ports and its minimum length are given in the interface specification.
 

@@ -54,6 +54,48 @@ proc read_constraints {} {
   corner_parasitics
 }
 
+# Port budget reference
+# With both corners loaded, at_mean_arrival takes the register nearest the mean at both
+# corners together, which on run r06 stood 45 ps from sign-off's choice at the slow
+# corner. The flow takes the register nearest the slow corner's mean, as sign-off does
+# with that corner alone, and among those within 1 ps of it the nearest at the fast one.
+proc ::flow_at_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set setup_corner [lindex $::flow_corners 0]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set offsets [dict map {corner time} [dict get $rising $name] {expr {abs($time - [dict get $means $corner])}}]
+    lappend ranked [list [dict get $offsets $setup_corner] [tcl::mathfunc::max {*}[dict values $offsets]] \
+      [sta::get_full_name $pin] $pin $offsets]
+  }
+  set ranked [lsort -real -index 0 [lsort -index 2 $ranked]]
+  set best [lindex $ranked 0]
+  foreach item $ranked {
+    if {[lindex $item 0] > [lindex $ranked 0 0] + 1e-12} break
+    if {[lindex $item 1] < [lindex $best 1]} {
+      set best $item
+    }
+  }
+  set offsets [dict map {corner offset} [lindex $best 4] {format %.1f [expr {$offset * 1e12}]}]
+  puts "port budget reference for $name: [lindex $best 2], ps from the mean: $offsets"
+  return [list -clock $name -reference_pin [lindex $best 3]]
+}
+
+# Constraints read again once the parasitics are in, so that the port budgets count from
+# the mean arrival that these parasitics give, as sign-off reads its SPEF before the SDC.
+# Loads that the SDC sets reach the timer only when the parasitics are read once more.
+proc read_timing {parasitics} {
+  uplevel #0 $parasitics
+  set ::clock_tree_built 1
+  read_constraints
+  uplevel #0 $parasitics
+}
+
 # Wire capacitance by corner
 # Sign-off extracts the slow corner with 1.12 times the rules' nominal capacitance and
 # the fast corner with 0.88 times. The platform's layer values are scaled the same way,
@@ -83,6 +125,28 @@ proc read_stage {db_file corners} {
   read_db $db_file
   read_constraints
   set_dont_use $dont_use_cells
+}
+
+# Cells that repair puts in the scan pin pocket, on the scan port paths, join its fence.
+# Left out, they were moved out of it by up to 400 um.
+proc keep_pocket_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup scan_pocket]
+  if {$group eq "NULL"} {
+    error "no scan pin pocket in the database"
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    $group addInst $inst
+    incr added
+  }
+  puts "$added cells join the scan pin pocket"
 }
 
 # Each macro of the plan, found by its master and by the plan name in its path.

@@ -138,17 +138,165 @@ foreach clock_port {clk s_axil_aclk} {
 }
 detailed_placement
 
+# Zones
+# The tree builder spreads an H-tree evenly over the box of its sinks and gives every
+# branch point the same number of sinks. Where the box spans a macro, the branch points
+# on it took sinks up to 700 um away. So the core is cut along the halos of the west
+# and east macro columns into the main field and the strips beyond them, and each branch
+# gets a head of its own in every zone that holds its registers, at their middle, fed by
+# repeaters from the branch head. Registers under the north row and above u_plane stay
+# in the main field, which they adjoin. With zones of their own there, the north-east
+# corner took six trees and overflowed in global routing.
+set core [$block getCoreArea]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+set east_middle 0
+dict for {name plan} $macro_plan {
+  set box [[plan_macro $name [lindex $plan 0]] getBBox]
+  set halo [dbu $macro_halo]
+  switch [lindex $plan 1] {
+    west { set west_edge [expr {max($west_edge, [$box xMax] + $halo)}] }
+    east {
+      set east_edge [expr {min($east_edge, [$box xMin] - $halo)}]
+      set east_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+
+proc zone_of {inst} {
+  global west_edge east_edge east_middle
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $west_edge} { return west }
+  if {$x > $east_edge && $y < $east_middle} { return south_east }
+  return main
+}
+
+# A buffer at the middle of the loads, and repeaters back towards the driver of their net
+proc feed_loads {loads cell name} {
+  global trunk_cell cts_trunk_distance
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  lassign [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getLocation] from_x from_y
+  set head [add_stage $loads $cell $x $y $name]
+  set repeaters [expr {int((abs($x - $from_x) + abs($y - $from_y)) / [dbu $cts_trunk_distance])}]
+  set driver $head
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set stage_x [expr {round($from_x + $fraction * ($x - $from_x))}]
+    set stage_y [expr {round($from_y + $fraction * ($y - $from_y))}]
+    set driver [add_stage [list [[$driver getInst] findITerm A]] $trunk_cell $stage_x $stage_y ${name}_repeater_$index]
+  }
+  return [$head getInst]
+}
+
+set zone_heads {}
+foreach head $branch_heads {
+  set zones {}
+  foreach iterm [net_loads [[$head findITerm X] getNet]] {
+    dict lappend zones [zone_of [$iterm getInst]] $iterm
+  }
+  dict for {zone loads} $zones {
+    lappend zone_heads [feed_loads $loads $trunk_cell [$head getName]_$zone]
+    puts "5_cts: [$head getName] zone $zone, [llength $loads] registers"
+  }
+}
+set branch_heads $zone_heads
+
+# SRAM clock pins
+# Each SRAM pin gets a buffer of its own beside it, fed by repeaters from its head.
+set sram_feeds {}
+foreach head $macro_heads {
+  foreach iterm [net_loads [[$head findITerm X] getNet]] {
+    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_feed
+    lappend sram_feeds [feed_loads [list $iterm] $macro_head_cell $name]
+  }
+}
+puts "5_cts: [llength $sram_feeds] SRAM clock pins fed by buffers of their own"
+detailed_placement
+
 # Branch trees
 # The kit's fanout limit of 8 holds on the tree too, so leaves are clustered by 8.
-# SRAMs have trees of their own, not balanced against the registers, so their clock
-# pins come early. That helps their read paths and the hold of their inputs.
+# The tree builder's obstruction handling merges overlapping keep-outs into their
+# bounding box, and the halos of u_ibuf, u_dl128 and u_dl64 overlap, so it moved every
+# buffer in the south-west two thirds of the core to x = -1.4 um or y = 907 um. It is
+# off, and the zones keep the trees off the macros.
+# SRAMs have clock paths of their own, not balanced against the registers, so their
+# clock pins come early. That helps their read paths and the hold of their inputs.
 set branch_nets {}
-foreach head [concat $branch_heads $macro_heads] {
+foreach head $branch_heads {
   lappend branch_nets [[[$head findITerm X] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -no_insertion_delay -repair_clock_nets
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -no_insertion_delay -repair_clock_nets -no_obstruction_aware
+
+# Leaf reach
+# A zone with few registers far apart comes back with leaf nets of several hundred
+# microns. Registers beyond cts_leaf_reach of their leaf buffer are grouped by
+# cts_cluster_diameter, and each group gets a copy of that buffer at its middle, driven
+# from the same net, so their clock path keeps its depth.
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+  set source [[[$driver getInst] findITerm A] getNet]
+  if {$source eq "NULL"} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set far {}
+  foreach iterm [net_loads $net] {
+    if {![[[$iterm getInst] getMaster] isSequential]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $cts_leaf_reach]} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first_x first_y
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item x y
+      if {[llength $group] < $cts_cluster_size && abs($x - $first_x) + abs($y - $first_y) <= [dbu $cts_cluster_diameter]} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set name [[$driver getInst] getName]_copy_$copies
+    set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy findITerm X] connect $copy_net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+  }
+}
+puts "5_cts: $copies leaf buffers copied to reach far registers"
+global_connect
 
 # Fanout on the tree
 # A small tree can come back with a root that drives more than 8 buffers. Its loads are
@@ -174,12 +322,13 @@ foreach net [$block getNets] {
 }
 global_connect
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+if {[catch detailed_placement message]} {
+  write_db $out/5_cts_failed.odb
+  error $message
+}
 
 # Port delays now count from the tree's mean arrival, so the SDC is read again.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+read_timing {estimate_parasitics -placement}
 
 # Branch balance
 # Each branch's registers are brought to the latest branch's mean at the slow corner,
@@ -251,9 +400,7 @@ dict for {key mean} $means {
 puts "5_cts: $added buffers to balance the branches"
 set_placement_padding -global -left 0 -right 0
 
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+read_timing {estimate_parasitics -placement}
 report_clock_skew > $reports/5_cts.skew.txt
 
 # Timing repair
@@ -261,6 +408,7 @@ repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer
   -match_cell_footprint -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -match_cell_footprint
 set_placement_padding -global -left 1 -right 1
+keep_pocket_cells
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

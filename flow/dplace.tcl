@@ -13,6 +13,33 @@ unset_case_analysis [get_ports test_mode]
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 set_case_analysis 0 [get_ports test_mode]
+
+# Scan pin pocket
+# The floorplan's blockage in the south-west corner becomes a fence that holds the
+# scan port buffers and keeps every other cell out.
+set block [ord::get_db_block]
+set pocket ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] == [[$block getCoreArea] xMin] && [$box yMin] == [[$block getCoreArea] yMin]} {
+    set pocket [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {$pocket eq ""} {
+  error "no scan pin pocket in the floorplan"
+}
+set region [odb::dbRegion_create $block scan_pocket]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$pocket
+set group [odb::dbGroup_create $region scan_pocket]
+foreach port [get_ports $scan_pins] {
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    $group addInst [$iterm getInst]
+  }
+}
+puts "4_3_place: [llength [$group getInsts]] scan port buffers in the pocket"
+
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 

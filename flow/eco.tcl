@@ -20,7 +20,7 @@ proc read_parasitics {folder} {
     read_spef -corner $corner [lindex $files 0]
   }
 }
-read_parasitics $::env(ECO_PARASITICS)
+read_timing {read_parasitics $::env(ECO_PARASITICS)}
 stage_timing 6_5_eco_before
 puts "6_5_eco_before: hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 set block [ord::get_db_block]
@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+keep_pocket_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -149,6 +150,6 @@ write_db $out/6_final.odb
 # Timing of the result, extracted in a session of its own
 exec env EXTRACT_DB=$out/6_final.odb EXTRACT_OUT=$out/parasitics/6_final \
   openroad -no_init -no_splash -exit flow/extract.tcl >& $out/logs/6_5_eco_extract.log
-read_parasitics $out/parasitics/6_final
+read_timing {read_parasitics $::out/parasitics/6_final}
 stage_timing 6_5_eco
 puts "6_5_eco: hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

@@ -165,6 +165,19 @@ foreach first $names {
   }
 }
 
+# Scan pin pocket
+# The south-west corner lies behind u_ibuf and u_dl128, whose pins face the core, so no
+# data path passes through it. Left open, it drew FFT registers away from their logic,
+# and their clock tree spanned u_ibuf. It is kept for the buffers of the scan and test
+# pins below it. A hard blockage keeps global placement out, and placement turns it
+# into a fence for the port buffers once they exist, since the global placer diverges
+# on an empty fence.
+lassign [dict get $macro_box u_ibuf] - ibuf_bottom - -
+lassign [dict get $macro_box u_dl128] dl128_left - - -
+set pocket [list $core_x1 $core_y1 [expr {$dl128_left - $macro_halo}] [expr {$ibuf_bottom - $macro_halo}]]
+odb::dbBlockage_create $block {*}[lmap value $pocket {dbu $value}]
+puts "scan pin pocket: [format {%.1f %.1f %.1f %.1f} {*}$pocket]"
+
 # Pins
 # Each group is spread evenly over a window on its edge, bits in order, and the windows
 # follow the macros that bound them.

@@ -13,8 +13,11 @@ dict for {layer adjustment} $routing_adjustment {
 }
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_groute.congestion.rpt -verbose
-estimate_parasitics -global_routing
+# Overflow left here is reported, not fatal: this route only gives repair its parasitics,
+# and detailed routing routes globally again and stops on overflow.
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_groute.congestion.rpt -verbose \
+  -allow_congestion
+read_timing {estimate_parasitics -global_routing}
 stage_timing 6_1_groute_before_repair
 
 # Repair on global-route parasitics
@@ -29,6 +32,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pe
 # Hold buffers load the nets that they split, which repair_design has not seen yet.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 set_placement_padding -global -left 1 -right 1
+keep_pocket_cells
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

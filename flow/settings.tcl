@@ -107,6 +107,7 @@ set synchronizer_pattern *sync*
 set clock_gate_cell sg13g2_slgcp_1
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+set cts_leaf_reach 150
 set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
@@ -124,14 +125,15 @@ set droute_iterations 64
 # Parasitics come from the kit's OpenRCX rules, with the capacitance of each corner
 # scaled by corner_cap_scale, unless ECO_PARASITICS names a folder of a sign-off run.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# A register's clock pin whose slew at the slow corner is over this figure gets a buffer
-# of its own beside it. The specification allows 150 ps at the typical corner; on run
-# r05 the worst pin read 222 ps slow for 180 ps typical, and the next 187 ps slow while
-# under 150 ps typical.
+# A register's clock pin whose slew at the slow corner is over this figure would get a
+# buffer of its own beside it. The clock tree now meets it as built, so the rule stays
+# as a check that should find nothing.
 set eco_clock_pin_slew 0.180
 set eco_clock_buffer sg13g2_buf_4
-# The flow's port budgets count from a reference register chosen with both corners
-# loaded, which on run r06 stood 45 ps earlier at the slow corner than the one that
-# sign-off chose. The setup margin covers that on the input paths.
-set eco_setup_margin 0.12
-set eco_hold_margin 0.05
+# ECO margins
+# With the SDC read again after the parasitics, and the port budgets counted from the
+# register that sign-off takes at the slow corner, the flow's timing of r07 equalled
+# sign-off's at the slow corner to the picosecond and read hold 5 ps worse at the fast
+# one (runs/r07-correlation.txt). The margins cover what the ECO's own rerouting moves.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03

@@ -214,7 +214,10 @@ module acq_axil_regs #(
         end
 
         CODE: begin
-          if (!write_q && host_ack) begin
+          // Loaded in every cycle of a code read. The word is held from the
+          // acknowledge on, which ends the state, so the last load takes it, and
+          // host_ack drives no read-data enable.
+          if (!write_q) begin
             rdata_q <= host_rdata;
           end
         end

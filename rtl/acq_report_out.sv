@@ -140,7 +140,9 @@ module acq_report_out #(
       free_q <= free_d;
       copy_q <= done_d & free_d;
       sent_q <= accept_last;
-      if (accept_last) begin
+      // Counted a cycle after the last beat, from sent_q, so that m_axis_tready
+      // reaches no carry chain
+      if (sent_q) begin
         user_count_q <= user_count_q + 16'd1;
       end
     end

@@ -51,6 +51,8 @@ module acq_stream_in (
   logic        tready_d;
   logic        short_event;
   logic        long_event;
+  logic        short_event_q;
+  logic        long_event_q;
   logic [15:0] short_count_q;
   logic [15:0] long_count_q;
 
@@ -193,16 +195,21 @@ module acq_stream_in (
     end
   end
 
-  // Length error counters, saturating
+  // Length error counters, saturating. Each event is counted a cycle after it,
+  // from a flop, so that s_axis_tvalid and s_axis_tlast reach no carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      short_event_q <= 1'b0;
+      long_event_q  <= 1'b0;
       short_count_q <= '0;
       long_count_q  <= '0;
     end else begin
-      if (short_event && short_count_q != 16'hffff) begin
+      short_event_q <= short_event;
+      long_event_q  <= long_event;
+      if (short_event_q && short_count_q != 16'hffff) begin
         short_count_q <= short_count_q + 16'd1;
       end
-      if (long_event && long_count_q != 16'hffff) begin
+      if (long_event_q && long_count_q != 16'hffff) begin
         long_count_q <= long_count_q + 16'd1;
       end
     end
