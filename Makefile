@@ -182,8 +182,8 @@ clock-tree-report: $(B)/5_cts.odb $(B)/6_final.odb
 	  $(OPENROAD) flow/clock_tree_report.tcl,6_final_clock_tree)
 	@cat $(B)/reports/6_final.clock_tree.txt
 
-# Flow timing of the final block against the sign-off run's, by the flow's method of
-# timing and by the method of the flow before run r10
+# Flow timing of the final block against the sign-off run's, by the method of the flow
+# up to run r09 (flow) and by the revised method that the flow uses from run r10 on
 correlation: $(B)/6_final.odb
 	for method in flow revised; do \
 	  METHOD=$$method DATABASE=$(B)/6_final.odb SPEF_DIR=$(B)/parasitics/6_final SIGNOFF_OUT=$(SIGNOFF_OUT) \

@@ -33,7 +33,7 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -91,10 +91,92 @@ dict for {name iterms} $clock_pins {
 }
 puts "6_5_eco: $added clock-pin buffers"
 
+# Antenna diodes
+# Detailed routing hangs antenna diodes on nets, and sign-off leaves them out of the
+# fanout count. A net over the kit's fanout limit only by its diodes is kept from
+# the repairs, which would buffer it: new nets have no parasitics in this session, and
+# on run r10 repair_design put two buf_1 cells 420 and 950 um from their loads, which
+# broke the slew limit at sign-off.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr diodes
+    }
+  }
+  if {$diodes && $loads > $eco_fanout_limit && $loads - $diodes <= $eco_fanout_limit} {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "net [$net getName] not found by the timer"
+    }
+    lappend diode_nets $sta_net
+  }
+}
+if {[llength $diode_nets]} {
+  set_dont_touch $diode_nets
+}
+puts "6_5_eco: [llength $diode_nets] nets over the fanout limit only by antenna diodes, kept from the repairs"
+
+# Slew, by sizing
+# A buffer or inverter whose load pin is within eco_slew_margin of its slew limit is
+# sized up, one step at a time, which keeps every net's extracted parasitics valid.
+# repair_design buffers such nets instead, and its new nets have no parasitics in this
+# session: on run r10 it put a sg13g2_buf_1 beside the sg13g2_buf_2 that drives 450 um
+# to u_code1's A_DIN[11], and sign-off then read 0.80 ns there against the SRAM's limit
+# of 0.595 ns. So repair_design here only mends what is over a limit.
+proc stronger_cell {master} {
+  if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $size} {
+      return ${family}_$next
+    }
+  }
+  return ""
+}
+set sized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set driver_inst [$driver getInst]
+    set cell [stronger_cell [[$driver_inst getMaster] getName]]
+    if {$cell eq ""} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set limit [expr {[[$inst getMaster] isBlock] ? $eco_macro_pin_slew : $eco_pin_slew}]
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set ratio [expr {[get_property $pin slew_max] / $limit}]
+      set worst [expr {max($worst, $ratio)}]
+    }
+    if {$worst <= 1.0 - $eco_slew_margin / 100.0} continue
+    replace_cell [get_cells [list [$driver_inst getName]]] $cell
+    puts [format "6_5_eco: %s sized up to %s, its worst load at %.0f%% of the slew limit" \
+      [$driver_inst getName] $cell [expr {100 * $worst}]]
+    incr sized
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "6_5_eco: $sized drivers sized up for slew"
+
 # Repairs
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[llength $diode_nets]} {
+  unset_dont_touch $diode_nets
+}
 
 set locked {}
 foreach inst [$block getInsts] {

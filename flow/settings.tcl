@@ -130,6 +130,13 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 # as a check that should find nothing.
 set eco_clock_pin_slew 0.180
 set eco_clock_buffer sg13g2_buf_4
+# The kit's fanout limit, from its Liberty models
+set eco_fanout_limit 8
+# Slew limits in ns, the SDC's for cell pins and the SRAM models' at the slow corner,
+# and the margin in percent within which the ECO sizes up a buffer or inverter
+set eco_pin_slew 1.0
+set eco_macro_pin_slew 0.5952
+set eco_slew_margin 10
 # ECO margins
 # With the SDC read again after the parasitics, and the port budgets counted from the
 # register that sign-off takes at the slow corner, the flow's timing of r07 equalled
