@@ -43,7 +43,7 @@ Findings on the plan
    * - 6
      - The off-block divider makes ``s_axil_aclk`` arrive 0.17 to 0.39 ns late, and paths between the clocks repaired to 50 ps fail hold in the chip.
      - high
-     - The integration notes require ``s_axil_aclk`` 0 to 1.0 ns after its ``clk`` edge, and the SDC gives that window as source latency at every corner.
+     - The integration notes require ``s_axil_aclk`` 0 to 1.0 ns after its ``clk`` edge, and the SDC gives that window at every corner as a source latency at its middle with half its width as uncertainty between the two clocks, which times every crossing at both ends of the window.
      - Timing in both modes at both corners; bench run ``offset`` at both ends of the window.
    * - 7
      - The outline was sized from too little cell area. Scan flops alone take 0.27 mm², and tie cells for the macros' tied pins add more, which put the planned outline at 59.7%.

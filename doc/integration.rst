@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r09, the release run, built from a clean clone, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r10, the run of the flow that closed timing at its cause, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
 
 Views
 -----
@@ -13,7 +13,7 @@ Outline and pins
 
 The macro is a 1.5:1 rectangle. Its LEF obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins, so the chip can route TopMetal2 across it freely. Signal pins are 0.4 × 0.8 µm shapes at the die edge, and the spans below run from the first pin centre to the last.
 
-.. list-table:: Outline and pins (run r09, LEF view)
+.. list-table:: Outline and pins (run r10, LEF view; the same as run r09's)
    :header-rows: 1
 
    * - Item
@@ -74,7 +74,7 @@ The macro has one supply pair, VDD and VSS. The SRAM array supplies are tied to 
 
 The macro's static IR-drop limit of 3% per rail is its own share, measured from its TopMetal1 pins. The chip grid's drop to those pins comes on top and is the chip's budget. Sign-off computed the drop with ideal supplies at the crossings of an assumed chip grid, one VDD and one VSS line every 100 µm, the two lines 50 µm apart. ``signoff/pagosa_acq.sources.toml`` lists the feed points. A chip grid with other positions or a wider pitch must be checked again.
 
-.. list-table:: Feed points and static IR drop (run r09, sign-off check ir, typical corner 1.20 V, with the power given below)
+.. list-table:: Feed points and static IR drop (run r10, sign-off check ir, typical corner 1.20 V, with the power given below)
    :header-rows: 1
 
    * -
@@ -87,11 +87,11 @@ The macro's static IR-drop limit of 3% per rail is its own share, measured from 
      - 312
      - 300
    * - worst drop
-     - 0.31% (3.78 mV)
-     - 0.30% (3.60 mV)
+     - 0.07% (0.87 mV)
+     - 0.08% (0.97 mV)
    * - at (µm)
-     - (403.0, 906.7)
-     - (376.8, 911.3)
+     - (531.1, 317.0)
+     - (268.3, 525.1)
 
 Clocks
 ------
@@ -100,7 +100,7 @@ Clocks
 
 The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate, and the chip applies its own 5% early and late derate to them.
 
-.. list-table:: Clock insertion delay in ns (run r09, clock report of the project's own checks)
+.. list-table:: Clock insertion delay in ns (run r10, clock report of the project's own checks)
    :header-rows: 1
 
    * - Clock
@@ -113,45 +113,47 @@ The table gives the insertion delay from each clock pin to the macro's registers
    * - ``clk``
      - slow
      - registers
-     - 4,255
-     - 2.573
-     - 2.826
-     - 3.125
+     - 4,257
+     - 2.341
+     - 2.576
+     - 2.724
    * - ``clk``
      - slow
      - SRAM
      - 11
-     - 0.973
-     - 1.426
-     - 1.790
+     - 1.226
+     - 1.445
+     - 1.593
    * - ``clk``
      - fast
      - registers
-     - 4,255
-     - 1.065
-     - 1.180
-     - 1.340
+     - 4,257
+     - 0.996
+     - 1.105
+     - 1.172
    * - ``clk``
      - fast
      - SRAM
      - 11
-     - 0.413
-     - 0.583
-     - 0.722
+     - 0.533
+     - 0.629
+     - 0.696
    * - ``s_axil_aclk``
      - slow
      - registers
      - 94
-     - 2.917
-     - 2.960
-     - 2.979
+     - 2.121
+     - 2.140
+     - 2.163
    * - ``s_axil_aclk``
      - fast
      - registers
      - 94
-     - 1.189
-     - 1.222
-     - 1.238
+     - 0.911
+     - 0.937
+     - 0.947
+
+The insertion delays of ``s_axil_aclk`` leave out its window: the chip adds 0 to 1.0 ns ahead of the pin.
 
 Resets
 ------
@@ -175,13 +177,13 @@ Port timing
 
 The Liberty models give the timing at the pins, counted from the edge at the clock pin. The SDC's budgets, which sign-off met, are 3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*`` into 20 fF, and 7.5 ns for ``s_axil_*``, each counted from the mean register arrival of its clock.
 
-The holds on ``m_axis_tready`` and on the snapshot stream are large, because they count from the ``clk`` pin and the registers behind them see the edge a whole insertion delay later. A driver whose clock is balanced with the macro's registers launches that much later too, which covers them. The register interface's inputs pass through more logic, which its 7.5 ns budget allows, so their setups are longer and their holds negative. Clock to output is read at 23.4 fF, the table point just above the SDC's loads of 20 fF on ``m_axis_*`` and 10 fF elsewhere.
+The holds on ``m_axis_tready`` and on the snapshot stream are large, because they count from the ``clk`` pin and the registers behind them see the edge a whole insertion delay later. A driver whose clock is balanced with the macro's registers launches that much later too, which covers them. The register interface's inputs have positive holds for the same reason. Up to run r09 they carried 5 ns of hold delay cells, for a 1.0 ns skew that the old form of the ``s_axil_aclk`` window put on every path from ``s_axil_aclk`` to ``s_axil_aclk``; from run r10 they carry none, so their setups are short and their holds like the streams'. Clock to output is read at 23.4 fF, the table point just above the SDC's loads of 20 fF on ``m_axis_*`` and 10 fF elsewhere.
 
 The clock-to-output arcs carry no derate, like the clock-tree paths, and the chip applies its own 5% early and late derate to them. The setup and hold arcs time paths inside the macro, which the chip's derate never reaches, so they already carry the block's 5% variation and the chip adds no derate to those checks. Every check arc is a single value, taken at the slew that the SDC's driver (``sg13g2_buf_4``) gives the pin, and will not follow a slower edge at the chip.
 
 Resets have a setup arc and no hold. The SDC bounds each reset from its pin to the synchronizers with ``set_max_delay`` (8.333 ns for ``rst_n``, 16.666 ns for ``s_axil_aresetn``, input delay included), and that bound has no Liberty arc. The chip must bound ``rst_n`` and ``s_axil_aresetn`` itself.
 
-.. list-table:: Input setup and hold in ns (run r09, Liberty models; the larger of rise and fall, worst pin of the group)
+.. list-table:: Input setup and hold in ns (run r10, Liberty models, tabulated by ``scripts/runs/liberty_ports.py``; the larger of rise and fall, worst pin of the group)
    :header-rows: 1
 
    * - Inputs
@@ -192,54 +194,54 @@ Resets have a setup arc and no hold. The SDC bounds each reset from its pin to t
      - Hold fast
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
      - ``clk``
-     - 1.69
-     - 1.96
-     - 0.59
-     - 0.88
+     - 0.80
+     - 1.71
+     - 0.18
+     - 0.76
    * - ``m_axis_tready``
      - ``clk``
-     - 1.07
-     - 1.96
-     - 0.32
-     - 0.84
+     - 0.05
+     - 1.90
+     - −0.07
+     - 0.81
    * - ``s_axil_*`` inputs
      - ``s_axil_aclk``
-     - 4.63
-     - −0.49
-     - 1.76
-     - −0.21
+     - 0.81
+     - 1.50
+     - 0.29
+     - 0.69
    * - ``rst_n``
      - ``clk``
-     - −1.70
+     - −1.31
      -
-     - −0.74
+     - −0.60
      -
    * - ``s_axil_aresetn``
      - ``s_axil_aclk``
-     - −1.86
+     - −1.11
      -
-     - −0.77
+     - −0.50
      -
    * - ``s_axil_aresetn``
      - ``clk``
-     - −1.59
+     - −1.22
      -
-     - −0.69
+     - −0.56
      -
    * - ``scan_in[10:0]``
      - ``clk``
-     - −0.77
-     - 1.69
-     - −0.40
-     - 0.74
+     - −0.85
+     - 1.98
+     - −0.43
+     - 0.87
    * - ``scan_in[11]``
      - ``s_axil_aclk``
-     - 1.46
-     - −0.71
-     - 0.56
-     - −0.26
+     - −0.83
+     - 1.26
+     - −0.39
+     - 0.57
 
-.. list-table:: Clock to output in ns with 23.4 fF on the pin (run r09, Liberty models; fastest to slowest pin of the group)
+.. list-table:: Clock to output in ns with 23.4 fF on the pin (run r10, Liberty models, tabulated by ``scripts/runs/liberty_ports.py``; fastest edge of the fastest pin to the slowest edge of the slowest)
    :header-rows: 1
 
    * - Outputs
@@ -248,24 +250,24 @@ Resets have a setup arc and no hold. The SDC bounds each reset from its pin to t
      - Fast
    * - ``s_axis_tready``
      - ``clk``
-     - 4.04 to 4.16
-     - 1.64 to 1.68
+     - 3.55 to 3.65
+     - 1.45 to 1.48
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``clk``
-     - 3.28 to 3.95
-     - 1.36 to 1.64
+     - 2.89 to 3.12
+     - 1.23 to 1.31
    * - ``s_axil_*`` outputs
      - ``s_axil_aclk``
-     - 6.05 to 8.04
-     - 2.49 to 3.20
+     - 2.55 to 2.84
+     - 1.10 to 1.19
    * - ``scan_out[10:0]``
      - ``clk``
-     - 3.34 to 4.18
-     - 1.39 to 1.71
+     - 3.14 to 3.99
+     - 1.33 to 1.65
    * - ``scan_out[11]``
      - ``s_axil_aclk``
-     - 5.97 to 5.98
-     - 2.44
+     - 3.45 to 3.48
+     - 1.46 to 1.47
 
 Some pins have no arc. The constant bits of ``m_axis_tdata`` (39:38, 47:42 and 63:53) and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` are driven by tie cells. Bits 1:0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not read. ``scan_en`` and ``test_mode`` are held at 0 by the functional SDC, and the chip must hold them low in functional operation.
 
@@ -274,18 +276,14 @@ Scan
 
 Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. The tester shifts with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 MHz, with ``s_axil_aclk`` in the same window behind ``clk`` as in functional operation. The shift SDC gives every port a budget of 5 ns. The Liberty models cover only the functional mode, so the chip's scan timing must use the netlist, the SPEF and the shift SDC.
 
-.. list-table:: Scan chains (run r09, scan-shift check of the project's own checks)
+.. list-table:: Scan chains (run r10, scan-shift check of the project's own checks)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Shift at 50 MHz
-   * - 0 and 5
-     - ``clk``
-     - 386
-     - 7.72 µs
-   * - 1 to 4 and 6 to 10
+   * - 0 to 10
      - ``clk``
      - 387
      - 7.74 µs
@@ -299,28 +297,28 @@ Power
 
 Power was computed on the bench's sustained ``workload`` run, one user every 4,608 cycles, in the functional mode at the typical corner (1.20 V, 25 °C). Its activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload in mW (run r09, sign-off check power)
+.. list-table:: Power on the workload in mW (run r10, sign-off check power)
    :header-rows: 1
 
    * - Group
      - Power
    * - clock network
-     - 13.90
+     - 12.66
    * - registers
-     - 22.62
+     - 22.70
    * - combinational logic
-     - 10.50
+     - 9.90
    * - SRAM macros
      - 10.97
    * - total
-     - 57.99
+     - 56.22
    * - of which leakage
      - 0.01
 
 What sign-off leaves unchecked
 ------------------------------
 
-Run r09 passed every sign-off check and the project's own checks, but these were not checked and are left to the chip:
+Run r10 passed every sign-off check and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;

@@ -139,8 +139,10 @@ set eco_macro_pin_slew 0.5952
 set eco_slew_margin 10
 # ECO margins
 # With the SDC read again after the parasitics, and the port budgets counted from the
-# register that sign-off takes at the slow corner, the flow's timing of r07 equalled
-# sign-off's at the slow corner to the picosecond and read hold 5 ps worse at the fast
-# one (runs/r07-correlation.txt). The margins cover what the ECO's own rerouting moves.
+# register that sign-off takes at the slow corner, the flow's timing equalled sign-off's
+# at the slow corner to the picosecond in both modes, on r07 and on r10, and read hold
+# 5 and 4 ps worse at the fast one (runs/r07-correlation.txt, runs/r10-correlation.txt).
+# So the margins need not cover a gap in the timing, only what the ECO's own rerouting
+# moves: on r10 its hold went from the 0.03 ns target to 0.015 ns.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03

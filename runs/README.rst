@@ -96,3 +96,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 668,213
      - r09-release.rst
+   * - r10
+     - RTL and flow of branch ``closure-r10``, merged for release 1.1: counters from flops, read data without the acknowledge's enable, the ``s_axil_aclk`` window at its middle, r08's trees and timing method, ECO sizing for slew
+     - GDS, full sign-off (``--record``), own checks, views and view checks: SIGNOFF PASS
+     - +0.728
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 648,984
+     - r10-closure.rst

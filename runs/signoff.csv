@@ -1,16 +1,16 @@
 name,figure,value
 pagosa_acq,bench_batch_cycles,18863
 pagosa_acq,bench_user_cycles,4608
-pagosa_acq,cell_area_um2,668213
+pagosa_acq,cell_area_um2,648984
 pagosa_acq,core_area_um2,2.28021e+06
 pagosa_acq,die_area_um2,2.3061e+06
-pagosa_acq,excepted_endpoints,8726
+pagosa_acq,excepted_endpoints,8720
 pagosa_acq,exceptions,8
-pagosa_acq,hold_slack_ns,0.054437
+pagosa_acq,hold_slack_ns,0.060211
 pagosa_acq,max_delays_ns,44.999
 pagosa_acq,period_ns,8.333
-pagosa_acq,power_mw,57.9884
-pagosa_acq,setup_slack_ns,0.036342
-pagosa_acq,synth_cells,42502
-pagosa_acq,timed_endpoints,27036
-pagosa_acq,wire_length_um,2.08674e+06
+pagosa_acq,power_mw,56.2206
+pagosa_acq,setup_slack_ns,0.727801
+pagosa_acq,synth_cells,42216
+pagosa_acq,timed_endpoints,27043
+pagosa_acq,wire_length_um,1.85616e+06
