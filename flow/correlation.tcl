@@ -8,42 +8,17 @@ if {$method ni {flow revised}} {
 }
 set table $reports/correlation_$method.txt
 
-# Port budget reference of the revised method
-# With both corners loaded, at_mean_arrival takes the register nearest the mean at both
-# corners together. The revised method takes the register nearest the slow corner's
-# mean, as sign-off does with that corner alone, and among those within 1 ps of it the
-# nearest at the fast one. The SDC uses this procedure where it exists.
-proc ::flow_at_mean_arrival {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    return [list -clock $name]
-  }
-  set setup_corner [lindex $::flow_corners 0]
-  set ranked {}
-  dict for {pin corners} $pins {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $name]} continue
-    set offsets [dict map {corner time} [dict get $rising $name] {expr {abs($time - [dict get $means $corner])}}]
-    lappend ranked [list [dict get $offsets $setup_corner] [tcl::mathfunc::max {*}[dict values $offsets]] \
-      [sta::get_full_name $pin] $pin $offsets]
-  }
-  set ranked [lsort -real -index 0 [lsort -index 2 $ranked]]
-  set best [lindex $ranked 0]
-  foreach item $ranked {
-    if {[lindex $item 0] > [lindex $ranked 0 0] + 1e-12} break
-    if {[lindex $item 1] < [lindex $best 1]} {
-      set best $item
-    }
-  }
-  set offsets [dict map {corner offset} [lindex $best 4] {format %.1f [expr {$offset * 1e12}]}]
-  puts "port budget reference for $name: [lindex $best 2], ps from the mean: $offsets"
-  return [list -clock $name -reference_pin [lindex $best 3]]
-}
+# Port budget reference
+# The revised method, the flow's own from run r10 on, takes the register nearest the slow
+# corner's mean (::flow_at_mean_arrival of flow/common.tcl, which the SDC uses where it
+# exists). The flow's method of runs up to r09 lets at_mean_arrival take the register
+# nearest the mean at both corners together, so it drops that procedure.
 
 # Each mode in a session of its own, with both corners loaded, parasitics from the
-# flow's extraction and the mode's SDC with scan_en held. The flow's method reads the
-# SDC before the parasitics, as the ECO stage does. The revised method reads it again
-# after them, as sign-off does, so that the budgets count from the extracted arrivals.
+# flow's extraction and the mode's SDC with scan_en held. The flow's method of runs up
+# to r09 reads the SDC before the parasitics. The revised method reads it again after
+# them, as sign-off does and the flow does from r10 on, so that the budgets count from
+# the extracted arrivals.
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   set flow_sdc constraints/$mode.sdc
