@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r10, the run of the flow that closed timing at its cause, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r10, the run of the flow that closed timing at its cause, which the release run r11 repeated exactly from a clean clone of release 1.1, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
 
 Views
 -----

@@ -106,3 +106,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 648,984
      - r10-closure.rst
+   * - r11
+     - clean clone of commit c95d5d9 (release 1.1), flow of r10
+     - GDS, full sign-off, own checks, views and view checks: SIGNOFF PASS
+     - +0.728
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 648,984
+     - r11-release.rst

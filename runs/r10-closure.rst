@@ -1,7 +1,7 @@
 r10: closure at the cause
 =========================
 
-Run r10 rebuilt the block from synthesis with the flow of r08 (``r08-clock-trees.rst``) and three changes at the causes that stopped r08, and signed off with every own check passing: setup +0.728 ns, hold +0.060 ns, clock-pin slew 44 ps at the typical corner, and no clock buffer added after routing. Its sign-off run wrote ``signoff.csv`` (``--record``). It was built in a worktree of the project with 8 threads; the release run r11 repeats it from a clean clone (``r11-release.rst``).
+Run r10 rebuilt the block from synthesis with the flow of r08 (``r08-clock-trees.rst``) and three changes at the causes that stopped r08, and signed off with every own check passing: setup +0.728 ns, hold +0.060 ns, clock-pin slew 44 ps at the typical corner, and no clock buffer added after routing. Its sign-off run wrote ``signoff.csv`` (``--record``). It was built in a worktree of the project with 8 threads; the release run r11 repeated it exactly from a clean clone (``r11-release.rst``).
 
 What changed against r08
 ------------------------
@@ -108,7 +108,7 @@ The south-west pocket below ``u_ibuf`` and west of ``u_dl128`` (x = 4.8 to 224.6
 Timing of the flow against sign-off
 -----------------------------------
 
-``r10-correlation.txt`` (``make correlation``) times r10's final database by two methods with the flow's extraction. The revised method is the flow's own from r08 on: the SDC is read again once the parasitics are in, and the port budgets count from the register nearest the slow corner's mean arrival, as sign-off picks it at that corner. It equals sign-off at the slow corner to the picosecond in both modes, on WNS, TNS, hold and the ten worst endpoints. At the fast corner, where one reference register must serve both corners in the flow's session while sign-off picks its own, it reads hold 4 ps worse and setup 19 ps better (2.86 ns of setup slack there). The method of the flow up to r09 reads hold 8 to 10 ps worse. The ECO's margins, 0.05 ns for setup and 0.03 ns for hold, are set from this table in ``flow/settings.tcl``: the timing agrees to a few picoseconds, so the margins only cover what the ECO's own rerouting moves (the ECO's hold went from its target of +0.03 ns to +0.015 ns in the flow's count).
+``r10-correlation.txt`` (``make correlation``) times r10's final database by two methods with the flow's extraction. The revised method is the flow's own from r08 on: the SDC is read again once the parasitics are in, and the port budgets count from the register nearest the slow corner's mean arrival, as sign-off picks it at that corner. It equals sign-off at the slow corner to the picosecond in both modes, on WNS, TNS, hold and the ten worst endpoints. One reference register serves both corners in the flow's session, while sign-off picks one at each corner alone. On r10's final database the flow picked ``u_fft.u_dl32.line_q[109]`` for ``clk``, 0.3 ps from the mean arrival at the slow corner and 0.7 ps at the fast one, and ``u_regs.wdata_q[27]`` for ``s_axil_aclk``, 0.5 ps and 8.6 ps (no ``s_axil_aclk`` register within 1 ps of the slow corner's mean stands nearer the fast one's). So its budgets equal sign-off's at the slow corner to about a picosecond, and those of ``s_axil_aclk`` may stand up to about 9 ps apart at the fast corner, where sign-off reads 0.099 ns of hold (``s_axil_araddr[7]`` into ``u_regs.address_q[5]``) and 7.7 ns of setup on its input ports. At the fast corner the flow reads hold 4 ps worse and setup 19 ps better than sign-off (2.86 ns of setup slack there); which endpoints give those 4 ps was not traced. The method of the flow up to r09 reads hold 8 to 10 ps worse. The ECO's margins, 0.05 ns for setup and 0.03 ns for hold, are set from this table in ``flow/settings.tcl``: the timing agrees to a few picoseconds, so the margins only cover what the ECO's own rerouting moves (the ECO's hold went from its target of +0.03 ns to +0.015 ns in the flow's count).
 
 Sign-off
 --------
