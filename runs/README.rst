@@ -116,3 +116,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 648,984
      - r11-release.rst
+   * - r12
+     - clean clone of commit f611a4f (release 1.1 with its records), flow of r10
+     - GDS, full sign-off, own checks: SIGNOFF PASS
+     - +0.728
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 648,984
+     - r11-release.rst

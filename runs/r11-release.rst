@@ -1,5 +1,5 @@
-r11: release 1.1
-================
+r11: release 1.1, and r12
+=========================
 
 Run r11 is ``make release`` from a clean clone of commit c95d5d9, in a checkout beside the project so that the lock is compared, with an empty build folder and 8 threads. It rebuilt every stage from synthesis to GDS, the ECO included, ran ``signoff run signoff/pagosa_acq.toml`` and the own checks, and then built the hand-off views and ran their checks. It took 3,066 s (51 minutes): 23 minutes to GDS, 21 minutes of it in the kit's DRC deck.
 
@@ -50,5 +50,16 @@ The flow is that of r10 (``r10-closure.rst``), and r11 repeated it exactly: ever
    * - bench: user, batch
      - 4,608, 18,863 cycles
      - 4,608, 18,863 cycles
+
+Run r12
+-------
+
+Run r12 is ``make signoff`` from a clean clone of commit f611a4f, which adds the records of r10 and r11 and a report script's change to release 1.1, in a checkout beside the project, with an empty build folder and 8 threads. It took 2,931 s (49 minutes) and repeated r11: every stage printed the same figures, the ECO added no clock-pin buffer, sign-off printed the same figures line and passed its record check 17 of 17, and every own check passed.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pagosa_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks passed
 
 Not checked: density in the DRC run, the inside of the SRAM macros in DRC and LVS, dynamic IR drop, the GDS and netlist copies among the views, and the shift mode in the Liberty models. The view checks bound the resets only in flat timing, since their ``set_max_delay`` has no Liberty arc.
