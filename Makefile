@@ -24,7 +24,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 .PHONY: stream
 .PHONY: clock-tree-report correlation release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
-  check-floorplan check-floorplan-bad ci signoff clean FORCE
+  check-floorplan check-floorplan-bad ci signoff signoff-base clean FORCE
 
 all: place
 
@@ -225,19 +225,27 @@ check-floorplan-bad: $(PLACED_DB)
 ci:
 	scripts/ci.sh
 
-# Sign-off: every stage to GDS, the signoff command, then the project's own checks
+# Sign-off: release 1.1 from every stage to GDS, the signoff command and the project's own
+# checks, then the same for the ECO of release 1.2 on that database
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # The own checks run whatever the command's verdict, and either failing fails the target.
 SIGNOFF_FLAGS ?=
-signoff: $(B)/6_final.gds
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff-base: $(B)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 include flow/signoff_checks.mk
+include eco/eco.mk
 
-# Release: sign-off, then the hand-off views and their checks
+# Release: sign-off, then the hand-off views of the ECO database and their checks
 release:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory view-checks || status=1; \

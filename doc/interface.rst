@@ -146,13 +146,15 @@ Each user's report is PEAK_DEPTH beats, strongest first, with ``m_axis_tlast`` o
    * - 41:40
      - user
    * - 47:42
-     - zero
+     - batch, (u div 4) mod 64, from release 1.2 (zero in release 1.1)
    * - 52:48
      - rank, 0 for the strongest
    * - 63:53
      - zero
 
 An entry that no candidate reached reads magnitude 0, lag 0, bin 0 and hypothesis 0.
+
+Users are counted from the core reset, u = 0, 1, 2, ..., and the user field is u mod 4. The batch field gives the snapshot batch that the report comes from, so that the tracking processor can time-tag a report even after it has lost its own count. It is the same on every beat of a report, starts at 0 after every ``rst_n``, and wraps from 63 to 0 after user 255. For example, user 9 reports with user field 1 and batch 2, and user 257 with user field 1 and batch 0.
 
 Timing of the report beats
 --------------------------

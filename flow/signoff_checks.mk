@@ -73,8 +73,12 @@ reset-xcheck: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_stdcell.v
 	$(call own_check,reset_xcheck,$(CHECKS),python3 scripts/checks/reset_xcheck.py --netlist $(CHECKS_NETLIST) \
 	  --models $(ICARUS_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
 
+# The bench and its vectors: the ECO's patched copy runs with its own.
+GATE_BENCH ?= tb/pagosa_acq_tb.sv
+GATE_PLUSARGS ?=
 gate-latency: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v
 	$(call own_check,gate_latency,$(CHECKS),python3 scripts/checks/gate_latency.py --netlist $(CHECKS_NETLIST) \
+	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
 
 # Final netlist and cell models
@@ -162,4 +166,5 @@ selftest-reset-xcheck: $(SELFTEST)/no_tready.v $(CHECKS)/models/sg13g2_stdcell.v
 
 selftest-gate-latency: $(SELFTEST)/no_tvalid.v $(CHECKS)/models/sg13g2_liberty.v
 	$(call own_check,gate_latency,$(SELFTEST),python3 scripts/checks/gate_latency.py --netlist $(SELFTEST)/no_tvalid.v \
+	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))

@@ -1,14 +1,17 @@
 # Hand-off views of the signed-off block, and their checks
 # The views are read from the signed-off database and the sign-off run's parasitics, and
 # nothing here depends on a flow stage, so that make never rebuilds the database for them.
+# From release 1.2 that is the ECO's database. The LEF of the release that the ECO
+# started from is written beside them, and must be equal.
 
 VIEWS ?= build/views
-VIEWS_DB ?= $(B)
-VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_DB ?= $(E)
+VIEWS_PARASITICS ?= $(ECO_SIGNOFF_OUT)/parasitics
+VIEWS_FROZEN_DB ?= $(B)
 VIEWS_TIMEOUT ?= 1800
 VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
 VIEWS_SELFTEST := $(VIEWS)/selftest
-VIEW_CHECKS := view-lef view-liberty view-sdc
+VIEW_CHECKS := view-lef view-liberty view-sdc view-lef-frozen
 
 VIEWS_INPUTS = $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.gds $(VIEWS_DB)/6_final.v \
   $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef
@@ -29,13 +32,14 @@ endef
 # The SDC comes before the Liberty models, which are written from it.
 views:
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: missing $$file"; exit 1; }; done
-	@rm -rf $(VIEWS)/work $(VIEWS)/logs $(VIEWS_FILES:%=$(VIEWS)/%)
-	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	@rm -rf $(VIEWS)/work $(VIEWS)/logs $(VIEWS)/frozen $(VIEWS_FILES:%=$(VIEWS)/%)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work $(VIEWS)/frozen
 	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(VIEWS_DB)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN)_slow.spef
 	cp $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN)_fast.spef
 	$(call view_session,lef,VIEW=lef)
+	$(call view_session,lef_frozen,VIEW=lef VIEWS=$(VIEWS)/frozen VIEWS_DB=$(VIEWS_FROZEN_DB))
 	$(call view_session,sdc_func,VIEW=sdc MODE=func)
 	$(call view_session,sdc_shift,VIEW=sdc MODE=shift)
 	$(call view_session,slews_slow,VIEW=slews CORNER=slow)
@@ -83,6 +87,11 @@ view-liberty:
 view-sdc:
 	$(call view_check,view_sdc,$(VIEWS)/checks,CHECK_SDC_DIR=$(VIEWS) CHECK_MODES="func shift" $(VIEW_SDC_CHECK))
 
+VIEW_LEF_FROZEN_CHECK = tclsh scripts/views/lef_frozen.tcl
+view-lef-frozen:
+	$(call view_check,view_lef_frozen,$(VIEWS)/checks,CHECK_LEF=$(VIEWS)/$(DESIGN).lef \
+	  CHECK_FROZEN_LEF=$(VIEWS)/frozen/$(DESIGN).lef $(VIEW_LEF_FROZEN_CHECK))
+
 # Each check once on a bad input, made from the views of $(VIEWS) in $(VIEWS_SELFTEST), so
 # make views comes first. The selftest passes when every check runs and fails by finding misses.
 view-checks-selftest:
@@ -96,13 +105,20 @@ view-checks-selftest:
 	echo "every view check failed on its bad input"
 
 # A LEF one row of sites short, with s_axis_tlast on Metal2
-selftest-view-lef:
+$(VIEWS_SELFTEST)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(VIEWS_SELFTEST)
 	awk '/^  SIZE / { printf "  SIZE %s BY %.3f ;\n", $$2, $$4 - 3.78; next } \
 	  /^  PIN s_axis_tlast$$/ { pin = 1 } pin && /LAYER Metal3/ { sub(/Metal3/, "Metal2") } \
-	  /^  END s_axis_tlast$$/ { pin = 0 } { print }' $(VIEWS)/$(DESIGN).lef > $(VIEWS_SELFTEST)/$(DESIGN).lef
+	  /^  END s_axis_tlast$$/ { pin = 0 } { print }' $< > $@
+
+selftest-view-lef: $(VIEWS_SELFTEST)/$(DESIGN).lef
 	$(call view_check,view_lef,$(VIEWS_SELFTEST),CHECK_LEF=$(VIEWS_SELFTEST)/$(DESIGN).lef \
 	  CHECK_ODB=$(VIEWS_DB)/6_final.odb $(VIEW_LEF_CHECK))
+
+# The same LEF, one row of sites short with s_axis_tlast on Metal2, against the release's
+selftest-view-lef-frozen: $(VIEWS_SELFTEST)/$(DESIGN).lef
+	$(call view_check,view_lef_frozen,$(VIEWS_SELFTEST),CHECK_LEF=$(VIEWS_SELFTEST)/$(DESIGN).lef \
+	  CHECK_FROZEN_LEF=$(VIEWS)/frozen/$(DESIGN).lef $(VIEW_LEF_FROZEN_CHECK))
 
 # The models as write_timing_model gives them, without the block's derates in the setup
 # and hold arcs

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--models", required=True, help="cell and SRAM models, comma-separated")
     parser.add_argument("--library", action="append", default=[], help="folders of macro models")
     parser.add_argument("--bench", default="tb/pagosa_acq_tb.sv")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to the workload run")
     parser.add_argument("--period-ns", default="8.333")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -35,7 +36,7 @@ def main():
 
     # A random start, so that the run relies on the resets as the silicon will.
     run_command = [f"{build}/gate_latency", "+verilator+rand+reset+2", "+verilator+seed+1",
-                   "+test=workload", f"+period_ns={options.period_ns}"]
+                   "+test=workload", *options.plusarg, f"+period_ns={options.period_ns}"]
     run_logged([compile_command], f"{options.out}/gate_latency.build.log", options.timeout)
     log_path = f"{options.out}/gate_latency.log"
     output = run_logged([run_command], log_path, options.timeout, judged=True)
