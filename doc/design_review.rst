@@ -105,3 +105,45 @@ Cases from the second reading
      - medium
      - The specification settles it. The earlier candidate in hardware order wins a tie for rank and for the last entry, and the fold takes A+B when the magnitudes are equal. The model follows the same rules.
      - Case ``ties`` in tests/cases, run in bench run ``clip``.
+
+Findings on the release 1.2 ECO
+-------------------------------
+
+The batch-number change (``eco/batch_number.patch``) and the ECO stage that carries it into the routed database of release 1.1 were reviewed before the first ECO run, against the interface specification and the frozen database, by an engineer who had no part in the change. The review ran the stage in copies of its own and read the release database and its parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The stage stops after the first legalization and writes no database. The tap buffers are made after the first places are set, and the report of each new cell's distance from its first place looks them up in that table. A dry run that stops before placement cannot show it.
+     - high
+     - The distance is reported only for cells that have a first place.
+     - The full ECO run r13.
+   * - E2
+     - Hold repair reaches paths of the release. The stage repaired hold with a 0.03 ns margin over the whole design, but the flow times ``scan_en`` in ``func`` and reads +0.015 ns on the release at ``u_regs.rdata_q[16]/SCE``. The repair put two delay cells on ``scan_en`` paths into ``u_regs``, and the flow's setup at ``u_regs.rdata_q[23]/SCE`` fell from +0.871 to +0.042 ns.
+     - medium
+     - The stage repairs nothing. It reports the new paths and stops if one misses the setup or hold margin as placed, leaving out ``SCE`` pins, which sign-off holds in both modes.
+     - ECO run r13: no cell outside the new logic, and its log line on the new paths.
+   * - E3
+     - The ECO's configuration cannot pass ``frozen``. Placement and the clock tree are kept with nothing excepted, but the ECO removes the six tie cells that drove ``m_axis_tdata[47:42]`` and adds six flops and a leaf buffer to the tree.
+     - high
+     - Those cells are listed under ``except``, with the reason.
+     - The ECO's sign-off, check ``frozen``.
+   * - E4
+     - The RTL change alone fails the bench. With the release's model, cases and bench, run ``workload`` reads batch 1 at user 4, rank 0, where the case expects 0.
+     - high
+     - The patch carries the model, the regenerated cases and the bench with the RTL.
+     - The 12 bench runs of the ECO's configuration, the gate-level latency run with the patched bench.
+   * - E5
+     - The integration notes say that bits 47:42 of ``m_axis_tdata`` are tie-driven with no timing arc, and the README says that no clock buffer follows the tree, which the ECO's leaf buffer changes.
+     - low
+     - Both documents describe release 1.2.
+     - The view checks on the ECO's views.
+
+The review worked these cases through and found them sound. USER_COUNT changes one edge after a report's last beat and the next report is copied one edge later at the earliest, so every beat of user u carries bits 7:2 of u, at a core reset, at user 255 to 256 and at 65,535 to 65,536 (65,536 is a multiple of 256), with the report stream held off, and for a report dropped by a reset. A unit run checked 673,434 beats over 65,836 reports without a mismatch. While ``m_axis_tvalid`` is low, bits 47:42 keep the last batch where release 1.1 showed zero, and the specification gives no value to a beat that is not valid. The enable tree of the beat register has 7 free loads for 11 new pins, so one tap buffer is needed. The user count nets have room (4 loads, 0.16 ns at the slow corner). The four clock leaves next to the report ports hold 8 registers each, and hanging the flops on leaves farther off stretched three leaves to 256 µm and took the worst hold from +0.056 to +0.047 ns, so the stage hangs a new leaf buffer on the parent net of a nearby leaf instead. The new flops join the scan chain of ``u_report.tdata_q[49]``, on ``clk``, away from any synchronizer, and that chain grows from 387 to 393 flops against the limit of 500. New functional paths hold by at least +0.267 ns at the fast corner, and the new scan links by at least +0.073 ns in shift.

@@ -543,20 +543,9 @@ if {[llength $registers]} {
 set removed {}
 for {set round 0} {$round < 10} {incr round} {
   set dead {}
-  foreach inst [$block getInsts] {
-    if {[is_physical $inst] || [[$inst getMaster] isBlock] || [dict exists $idle_before [$inst getName]]} continue
-    set outputs 0
-    set used 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      incr outputs
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([load_count $net] || [llength [$net getBTerms]])} {
-        set used 1
-      }
-    }
-    if {$outputs && !$used} {
-      lappend dead $inst
+  foreach name [dict keys [idle_cells]] {
+    if {![dict exists $idle_before $name]} {
+      lappend dead [$block findInst $name]
     }
   }
   if {![llength $dead]} break
@@ -638,30 +627,29 @@ report_checks -path_delay max -through $new_pins -group_path_count 10 -format fu
   -fields {slew cap fanout} > $reports/7_eco_new_paths.txt
 report_checks -path_delay min -through $new_pins -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} >> $reports/7_eco_new_paths.txt
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-set repair_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_insts [$inst getName]] && $inst ni $new_insts && ![is_physical $inst]} {
-    lappend repair_insts $inst
-    puts "7_eco: repair added [$inst getName] ([[$inst getMaster] getName])"
+# The new paths must meet the margins as placed. Nothing is repaired here: a repair
+# would act on the whole design, and the flow times the scan enable in func, where
+# some paths of the release stand below the hold margin that sign-off meets.
+proc worst_pin_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
+  return $worst
 }
-if {[llength $repair_insts]} {
-  free_fill $repair_insts
-  lappend new_insts {*}$repair_insts
+# Scan enable pins are left out: sign-off holds scan_en in both modes.
+set judged [lsearch -all -inline -not -glob [lmap pin $new_pins {get_full_name $pin}] */SCE]
+set judged [lmap name $judged {sta::find_pin $name}]
+set new_setup [worst_pin_slack $judged slack_max]
+set new_hold [worst_pin_slack $judged slack_min]
+puts [format "7_eco: new paths as placed, worst setup %.3f ns, worst hold %.3f ns" $new_setup $new_hold]
+if {$new_setup < $eco_setup_margin || $new_hold < $eco_hold_margin} {
+  error "a new path misses its margin as placed, see $reports/7_eco_new_paths.txt"
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Touched nets lose their wires and are routed again.
 set after [net_pins]

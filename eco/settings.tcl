@@ -27,7 +27,7 @@ set eco_scan_cells {
 # that the new cells are legalized into the nearest gaps and the rest of the fill stays.
 set eco_fill_window 12.0
 
-# Timing repairs after placement act only on the new paths, since every path of the
-# release meets both margins.
+# Margins that the new paths must meet as placed, those of the release's own ECO stage.
+# The stage repairs nothing, so no path of the release is changed by a repair.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03

@@ -14,3 +14,18 @@ pagosa_acq,setup_slack_ns,0.727801
 pagosa_acq,synth_cells,42216
 pagosa_acq,timed_endpoints,27043
 pagosa_acq,wire_length_um,1.85616e+06
+pagosa_acq-eco,bench_batch_cycles,18863
+pagosa_acq-eco,bench_user_cycles,4608
+pagosa_acq-eco,cell_area_um2,649533
+pagosa_acq-eco,core_area_um2,2.28021e+06
+pagosa_acq-eco,die_area_um2,2.3061e+06
+pagosa_acq-eco,excepted_endpoints,8732
+pagosa_acq-eco,exceptions,8
+pagosa_acq-eco,hold_slack_ns,0.060267
+pagosa_acq-eco,max_delays_ns,44.999
+pagosa_acq-eco,period_ns,8.333
+pagosa_acq-eco,power_mw,56.2682
+pagosa_acq-eco,setup_slack_ns,0.727733
+pagosa_acq-eco,synth_cells,41912
+pagosa_acq-eco,timed_endpoints,27091
+pagosa_acq-eco,wire_length_um,1.85943e+06

@@ -75,8 +75,13 @@ reason = "registers and code words are 32-bit and decoded from address bits 12:2
 [frozen]
 start = "build/$run/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = ""
+except = [
+  "pagosa_acq_13272", "pagosa_acq_13273", "pagosa_acq_13274", "pagosa_acq_13275", "pagosa_acq_13276", "pagosa_acq_13277",
+  "eco_clock_leaf_30",
+  "u_report.tdata_q[42]$_DFFE_PN0P_", "u_report.tdata_q[43]$_DFFE_PN0P_", "u_report.tdata_q[44]$_DFFE_PN0P_",
+  "u_report.tdata_q[45]$_DFFE_PN0P_", "u_report.tdata_q[46]$_DFFE_PN0P_", "u_report.tdata_q[47]$_DFFE_PN0P_",
+]
+reason = "pagosa_acq_13272 to pagosa_acq_13277 are the tie cells that drove m_axis_tdata[47:42] in release 1.1 and are removed, since the new beat-register flops drive those ports; u_report.tdata_q[47:42] are those flops, added as sinks of the clk tree, and eco_clock_leaf_30 is the leaf buffer that clocks them, hung on the parent net of clknet_leaf_74 because the leaves beside the report ports already clock 8 registers each"
 
 # Bounds set from the estimate made before the first ECO run (runs/r13-eco.rst)
 [[goal]]
