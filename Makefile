@@ -17,6 +17,8 @@ export RTL_INCLUDES := $(call design_key,inc)
 export RTL_DEFINES := $(call design_key,defines)
 
 B := $(BUILD_DIR)
+# Build folder of the release 1.2 ECO, on release 1.1's database in $(B)
+E ?= build/$(DESIGN)_eco
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
@@ -191,11 +193,12 @@ correlation: $(B)/6_final.odb
 	  cat $(B)/reports/correlation_$$method.txt; \
 	done
 
-# Layout picture for the README
+# Layout picture for the README, of the release's database (the ECO's from release 1.2)
+PICTURE_DB ?= $(E)/6_final.odb
 picture: runs/layout.png
-runs/layout.png: $(B)/6_final.odb flow/picture.tcl
-	DATABASE=$< DRAWING=$(B)/layout.mvg $(OPENROAD) flow/picture.tcl
-	convert -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf mvg:$(B)/layout.mvg -colors 32 png8:$@
+runs/layout.png: $(PICTURE_DB) flow/picture.tcl
+	DATABASE=$< DRAWING=$(dir $<)layout.mvg $(OPENROAD) flow/picture.tcl
+	convert -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf mvg:$(dir $<)layout.mvg -colors 32 png8:$@
 
 # Floorplan and scan targets, on the latest placed database
 PLACED_DB ?= $(firstword $(wildcard $(B)/4_place.odb) $(B)/4_2_scan.odb)

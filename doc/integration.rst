@@ -1,12 +1,31 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r10, the run of the flow that closed timing at its cause, which the release run r11 repeated exactly from a clean clone of release 1.1, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r10, the run of the flow that closed timing at its cause, which the release run r11 repeated exactly from a clean clone of release 1.1, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables. Release 1.2 changed a few of them, and the next section lists those changes.
 
 Views
 -----
 
 ``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode (``func`` and ``shift``), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the batch number to bits 47:42 of every report beat. It was made as an ECO on the routed database of release 1.1, so the outline, the pins, the placement of every release 1.1 cell and the clock tree stayed in place (run r13, sign-off's ``frozen`` check). The ECO added six flops, 16 gates, six output buffers, two buffers on tapped nets and one clock leaf buffer, and removed the six tie cells that drove those bits.
+
+.. list-table:: Views to take again for release 1.2 (runs r13 and r14)
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - GDS, netlist, SPEF
+     - Changed by the ECO's cells and wires. Take all three again.
+   * - Liberty
+     - Take both corners again. ``m_axis_tdata[47:42]`` now have clock-to-output arcs, in the range of the other ``m_axis_tdata`` bits (2.89 to 3.13 ns slow, 1.23 to 1.31 ns fast, up from 3.12 ns slow at the top). The setup arc of ``m_axis_tready`` grew from 0.05 to 0.36 ns at the slow corner and from −0.07 to 0.02 ns at the fast one, because its path to the new bits passes the enable's new tap buffer. The ``s_axis_*`` setup grew by 0.01 ns at the slow corner. The worst arc of every other pin group is unchanged (``scripts/runs/liberty_ports.py`` on the views of r11 and r13), and the clock insertion delays changed by 1 ps at most.
+   * - LEF
+     - Unchanged. The view check ``view-lef-frozen`` requires it equal to release 1.1's, line for line.
+   * - SDC
+     - The same budgets and exceptions. Only the ``clk`` register that the port budgets count from changed, from ``u_fft.u_dl16.line_q[211]`` to ``u_fft.u_dl32.line_q[181]``, because the six new sinks moved the mean arrival, and each stands within 1 ps of its own release's mean. Take the new SDC with the new netlist.
 
 Outline and pins
 ----------------
@@ -269,7 +288,7 @@ Resets have a setup arc and no hold. The SDC bounds each reset from its pin to t
      - 3.45 to 3.48
      - 1.46 to 1.47
 
-Some pins have no arc. The constant bits of ``m_axis_tdata`` (39:38, 47:42 and 63:53) and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` are driven by tie cells. Bits 1:0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not read. ``scan_en`` and ``test_mode`` are held at 0 by the functional SDC, and the chip must hold them low in functional operation.
+Some pins have no arc. The constant bits of ``m_axis_tdata`` (39:38 and 63:53, and 47:42 in release 1.1) and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` are driven by tie cells. Bits 1:0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not read. ``scan_en`` and ``test_mode`` are held at 0 by the functional SDC, and the chip must hold them low in functional operation.
 
 Scan
 ----

@@ -4,7 +4,6 @@
 # netlist, and eco/eco.tcl puts that into the routed database.
 
 ECO_DESIGN := $(DESIGN)-eco
-E ?= build/$(DESIGN)_eco
 ECO_SRC := $(E)/src
 ECO_PATCH := eco/batch_number.patch
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_DESIGN)

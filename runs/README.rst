@@ -126,3 +126,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 648,984
      - r11-release.rst
+   * - r13
+     - r12's database of release 1.1 with the batch-number ECO of ``eco/`` (release 1.2)
+     - ECO to GDS, sign-off of ``pagosa_acq-eco``: 30 checks passed (``frozen`` and goals included), the record failed for want of a row and was then written with ``--record``; own checks, views and view checks passed
+     - +0.728
+     - 0
+     - +0.060
+     - 0 (incremental)
+     - 0
+     - 649,533
+     - r13-eco.rst
