@@ -136,3 +136,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 649,533
      - r13-eco.rst
+   * - r14
+     - clean clone of commit c2cd291 (release 1.2): release 1.1's flow, then the ECO of r13
+     - both configurations to GDS, full sign-off, own checks, views and view checks: SIGNOFF PASS for ``pagosa_acq`` and ``pagosa_acq-eco``
+     - +0.728
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 648,984 and 649,533
+     - r14-release.rst

@@ -115,6 +115,45 @@ Against the estimate, the cells added came out exactly at 31 and none moved. 86 
 
 The own checks on the ECO database passed: stage slack (every stage positive, worst +0.728 ns, the same registers over 32 loads with their reasons), clock report, clock slew, current density, scan shift, the four-state reset check and the gate-level latency run with the patched bench (user 4,608 and batch 18,863 cycles). The views passed their checks, and the LEF is equal to release 1.1's line for line. The SDC views differ from release 1.1's only in the ``clk`` reference register of the port budgets (``u_fft.u_dl32.line_q[181]`` for ``u_fft.u_dl16.line_q[211]``), which the six new sinks moved, with every budget the same.
 
+Tests of the new field
+----------------------
+
+The patched bench checks bits 47:42 on every beat of its 12 runs against the cases, and checks every loaded case against its own count of users, so the batch restarts at 0 after each core reset. Run ``core_reset`` now also resets the core inside user 5's report (batch 1) and checks all eight users again from batch 0. The wrap from 63 to 0 is shown by a unit bench of the report unit, ``tb/unit/acq_report_out_tb.sv`` in the patch (``make eco-unit``, in CI), since a top-level run would need over 600,000 cycles to pass user 256, against the bench's watchdog of 200,000 and sign-off's aim of 40 seconds for all runs together. It sends 840 reports in four epochs with ``m_axis_tready`` random and held low at times, wraps the field twice and resets the core inside a report at batches 11 and 63 and on the cycle of a list copy. Mutants of the new logic were run by hand in scratch copies of the patched RTL against both benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit bench
+     - Bench run ``workload``
+     - Bench run ``core_reset``
+   * - bit 0 stuck at 0, stuck at 1, inverted
+     - caught
+     - caught
+     - caught
+   * - bits 1 to 5 stuck at 0
+     - caught (at users 8, 16, 32, 64 and 128)
+     - survives
+     - survives
+   * - bits 1 to 5 stuck at 1, inverted
+     - caught
+     - caught
+     - caught
+   * - field from bits 6:1 of the count
+     - caught
+     - caught
+     - caught
+   * - field loaded on the first beat only
+     - caught
+     - caught
+     - caught
+   * - a batch count not cleared by ``rst_n``
+     - caught
+     - survives
+     - caught
+
+No mutant survives both benches. The unpatched bench fails on the patched RTL at user 4, rank 0, on the batch bits.
+
 What failed or went unchecked
 -----------------------------
 
