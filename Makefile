@@ -17,8 +17,6 @@ export RTL_INCLUDES := $(call design_key,inc)
 export RTL_DEFINES := $(call design_key,defines)
 
 B := $(BUILD_DIR)
-# Build folder of the release 1.2 ECO, on release 1.1's database in $(B)
-E ?= build/$(DESIGN)_eco
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
@@ -26,7 +24,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 .PHONY: stream
 .PHONY: clock-tree-report correlation release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
-  check-floorplan check-floorplan-bad ci signoff signoff-base clean FORCE
+  check-floorplan check-floorplan-bad ci signoff clean FORCE
 
 all: place
 
@@ -193,8 +191,8 @@ correlation: $(B)/6_final.odb
 	  cat $(B)/reports/correlation_$$method.txt; \
 	done
 
-# Layout picture for the README, of the release's database (the ECO's from release 1.2)
-PICTURE_DB ?= $(E)/6_final.odb
+# Layout picture for the README, of the release's database
+PICTURE_DB ?= $(B)/6_final.odb
 picture: runs/layout.png
 runs/layout.png: $(PICTURE_DB) flow/picture.tcl
 	DATABASE=$< DRAWING=$(dir $<)layout.mvg $(OPENROAD) flow/picture.tcl
@@ -228,27 +226,20 @@ check-floorplan-bad: $(PLACED_DB)
 ci:
 	scripts/ci.sh
 
-# Sign-off: release 1.1 from every stage to GDS, the signoff command and the project's own
-# checks, then the same for the ECO of release 1.2 on that database
+# Sign-off: every stage to GDS, the signoff command and the project's own checks
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # The own checks run whatever the command's verdict, and either failing fails the target.
 SIGNOFF_FLAGS ?=
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
-
-signoff-base: $(B)/6_final.gds
+signoff: $(B)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 include flow/signoff_checks.mk
-include eco/eco.mk
+include flow/unit.mk
 
-# Release: sign-off, then the hand-off views of the ECO database and their checks
+# Release: sign-off, then the hand-off views and their checks
 release:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory view-checks || status=1; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by engineers who had no part in it and were given only the requirements and the plan. Each finding below came with a concrete failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
+The plan was reviewed against the requirements before design work began, and the release 1.2 change before its first ECO run. Each review was held by reviewers who had no part in the plan or the change. For the plan they had only the requirements and the plan to hand, and for the ECO the change with its stage, the interface specification and the frozen database. They worked concrete cases through them and reported only faults that they could show. Each finding below comes with its failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
 
 Findings on the plan
 --------------------
@@ -109,7 +109,7 @@ Cases from the second reading
 Findings on the release 1.2 ECO
 -------------------------------
 
-The batch-number change (``eco/batch_number.patch``) and the ECO stage that carries it into the routed database of release 1.1 were reviewed before the first ECO run, against the interface specification and the frozen database, by an engineer who had no part in the change. The review ran the stage in copies of its own and read the release database and its parasitics.
+The batch-number change (``eco/batch_number.patch`` at commit c2cd291) and the ECO stage that carries it into the routed database of release 1.1 were reviewed before the first ECO run, against the interface specification and the frozen database. The review ran the stage in copies of its own and read the release database and its parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,7 @@ reset-xcheck: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_stdcell.v
 	$(call own_check,reset_xcheck,$(CHECKS),python3 scripts/checks/reset_xcheck.py --netlist $(CHECKS_NETLIST) \
 	  --models $(ICARUS_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
 
-# The bench and its vectors: the ECO's patched copy runs with its own.
+# The bench and its vectors
 GATE_BENCH ?= tb/pagosa_acq_tb.sv
 GATE_PLUSARGS ?=
 gate-latency: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v

@@ -1,13 +1,12 @@
 # Hand-off views of the signed-off block, and their checks
 # The views are read from the signed-off database and the sign-off run's parasitics, and
 # nothing here depends on a flow stage, so that make never rebuilds the database for them.
-# From release 1.2 that is the ECO's database. The LEF of the release that the ECO
-# started from is written beside them, and must be equal.
+# The LEF must equal release 1.2's, which the chip's floorplan holds (frozen/).
 
 VIEWS ?= build/views
-VIEWS_DB ?= $(E)
-VIEWS_PARASITICS ?= $(ECO_SIGNOFF_OUT)/parasitics
-VIEWS_FROZEN_DB ?= $(B)
+VIEWS_DB ?= $(B)
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_FROZEN_LEF ?= frozen/$(DESIGN)-1.2.lef
 VIEWS_TIMEOUT ?= 1800
 VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
 VIEWS_SELFTEST := $(VIEWS)/selftest
@@ -32,14 +31,13 @@ endef
 # The SDC comes before the Liberty models, which are written from it.
 views:
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: missing $$file"; exit 1; }; done
-	@rm -rf $(VIEWS)/work $(VIEWS)/logs $(VIEWS)/frozen $(VIEWS_FILES:%=$(VIEWS)/%)
-	@mkdir -p $(VIEWS)/logs $(VIEWS)/work $(VIEWS)/frozen
+	@rm -rf $(VIEWS)/work $(VIEWS)/logs $(VIEWS_FILES:%=$(VIEWS)/%)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
 	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(VIEWS_DB)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN)_slow.spef
 	cp $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN)_fast.spef
 	$(call view_session,lef,VIEW=lef)
-	$(call view_session,lef_frozen,VIEW=lef VIEWS=$(VIEWS)/frozen VIEWS_DB=$(VIEWS_FROZEN_DB))
 	$(call view_session,sdc_func,VIEW=sdc MODE=func)
 	$(call view_session,sdc_shift,VIEW=sdc MODE=shift)
 	$(call view_session,slews_slow,VIEW=slews CORNER=slow)
@@ -90,7 +88,7 @@ view-sdc:
 VIEW_LEF_FROZEN_CHECK = tclsh scripts/views/lef_frozen.tcl
 view-lef-frozen:
 	$(call view_check,view_lef_frozen,$(VIEWS)/checks,CHECK_LEF=$(VIEWS)/$(DESIGN).lef \
-	  CHECK_FROZEN_LEF=$(VIEWS)/frozen/$(DESIGN).lef $(VIEW_LEF_FROZEN_CHECK))
+	  CHECK_FROZEN_LEF=$(VIEWS_FROZEN_LEF) $(VIEW_LEF_FROZEN_CHECK))
 
 # Each check once on a bad input, made from the views of $(VIEWS) in $(VIEWS_SELFTEST), so
 # make views comes first. The selftest passes when every check runs and fails by finding misses.
@@ -118,7 +116,7 @@ selftest-view-lef: $(VIEWS_SELFTEST)/$(DESIGN).lef
 # The same LEF, one row of sites short with s_axis_tlast on Metal2, against the release's
 selftest-view-lef-frozen: $(VIEWS_SELFTEST)/$(DESIGN).lef
 	$(call view_check,view_lef_frozen,$(VIEWS_SELFTEST),CHECK_LEF=$(VIEWS_SELFTEST)/$(DESIGN).lef \
-	  CHECK_FROZEN_LEF=$(VIEWS)/frozen/$(DESIGN).lef $(VIEW_LEF_FROZEN_CHECK))
+	  CHECK_FROZEN_LEF=$(VIEWS_FROZEN_LEF) $(VIEW_LEF_FROZEN_CHECK))
 
 # The models as write_timing_model gives them, without the block's derates in the setup
 # and hold arcs

@@ -251,6 +251,7 @@ class Snapshot:
     def __init__(self, index):
         self.index = index
         self.user = index % 4
+        self.batch = (index // 4) % 64
         self.re = np.zeros(2 * BEATS, dtype=np.int64)
         self.im = np.zeros(2 * BEATS, dtype=np.int64)
         self.short = False
@@ -356,10 +357,14 @@ def peak_list(magnitude, hypothesis, depth=LIST_DEPTH):
 
 # Report beats
 
-def report_beat(entry, error, user, rank):
+# Bits 39:38 and 63:53 are zero.
+RESERVED_MASK = (0x7FF << 53) | (0x3 << 38)
+
+
+def report_beat(entry, error, user, batch, rank):
     value, lag, d, hypothesis = entry
     return (value & 0xFFFFFF) | (lag << 24) | ((d & 0xF) << 32) | (hypothesis << 36) \
-        | (int(error) << 37) | (user << 40) | (rank << 48)
+        | (int(error) << 37) | (user << 40) | (batch << 42) | (rank << 48)
 
 
 def decode_report_beat(beat):
@@ -370,6 +375,7 @@ def decode_report_beat(beat):
         "hypothesis": (beat >> 36) & 1,
         "error": (beat >> 37) & 1,
         "user": (beat >> 40) & 3,
+        "batch": (beat >> 42) & 0x3F,
         "rank": (beat >> 48) & 0x1F,
     }
 
@@ -378,7 +384,7 @@ class Report:
     def __init__(self, snapshot, entries):
         self.snapshot = snapshot
         self.entries = entries
-        self.beats = [report_beat(entry, snapshot.error, snapshot.user, rank)
+        self.beats = [report_beat(entry, snapshot.error, snapshot.user, snapshot.batch, rank)
                       for rank, entry in enumerate(entries)]
 
 
@@ -476,11 +482,23 @@ def selftest(sine_sign=-1):
     check(results, "peak list against a stable sort", entries == reference,
           f"top {entries[0]}, last {entries[-1]}")
 
-    beat = report_beat((0xABCDEF, 200, -4, 1), True, 3, 31)
+    beat = report_beat((0xABCDEF, 200, -4, 1), True, 3, 45, 31)
     fields = decode_report_beat(beat)
     passed = fields == {"magnitude": 0xABCDEF, "lag": 200, "bin": -4, "hypothesis": 1,
-                        "error": 1, "user": 3, "rank": 31}
-    check(results, "report beat fields", passed, f"{beat:016x}")
+                        "error": 1, "user": 3, "batch": 45, "rank": 31}
+    widest = report_beat((0xFFFFFF, 255, -1, 1), True, 3, 63, 31)
+    passed = passed and widest & RESERVED_MASK == 0 and widest | RESERVED_MASK == (1 << 64) - 1
+    check(results, "report beat fields", passed, f"{beat:016x}, all fields set {widest:016x}")
+
+    # The batch number wraps from 63 to 0 at user 256.
+    snapshots = parse_stream([(index % BEATS == BEATS - 1, 0) for index in range(BEATS * 260)])
+    picked = (0, 3, 4, 7, 8, 255, 256, 259)
+    got = [(snapshots[index].user, snapshots[index].batch) for index in picked]
+    beats = [Report(snapshots[index], [(0, 0, 0, 0)]).beats[0] for index in picked]
+    decoded = [(fields["user"], fields["batch"]) for fields in map(decode_report_beat, beats)]
+    expected = [(0, 0), (3, 0), (0, 1), (3, 1), (0, 2), (3, 63), (0, 0), (3, 0)]
+    check(results, "batch numbering", len(snapshots) == 260 and got == expected and decoded == expected,
+          f"users {picked} give (user, batch) {decoded}")
 
     full = np.full(N, WORD_MIN)
     re, im = fft(full, full, Exact(sine_sign))

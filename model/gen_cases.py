@@ -224,7 +224,7 @@ def write_case(folder, beats, spectra_words):
 
 def summarise(name, reports, plants):
     print(f"{name}: {len(reports)} reports")
-    print("  snap user err | planted lag bin hyp |  found lag bin hyp magnitude | next")
+    print("  snap batch user err | planted lag bin hyp |  found lag bin hyp magnitude | next")
     misses = []
     for report, plant in zip(reports, plants):
         snapshot = report.snapshot
@@ -240,7 +240,7 @@ def summarise(name, reports, plants):
             match = "" if found else "  MISSED"
             if not found:
                 misses.append((snapshot.index, plant))
-        print(f"  {snapshot.index:4d} {snapshot.user:4d} {int(snapshot.error):3d} | {planted} | "
+        print(f"  {snapshot.index:4d} {snapshot.batch:5d} {snapshot.user:4d} {int(snapshot.error):3d} | {planted} | "
               f"{best[1]:6d} {best[2]:+3d} {best[3]:3d} {best[0]:9d} | {following[0]:d}{match}")
     return misses
 

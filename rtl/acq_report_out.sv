@@ -4,6 +4,9 @@
 // entries leave as one beat each, strongest first. The next beat is loaded
 // at the acceptance edge of the current one. The copy is decided a cycle
 // ahead into a flop, because it clears or loads every list and buffer bit.
+// The batch field is bits 7:2 of the user count, which equals the number of
+// the user being reported, since a report is copied only after the previous
+// one has been counted.
 module acq_report_out #(
   parameter int PEAK_DEPTH = acq_pkg::PEAK_DEPTH
 ) (
@@ -49,11 +52,13 @@ module acq_report_out #(
   logic [36:0]              next_entry;
   logic [63:0]              next_beat;
   logic [63:0]              first_beat;
+  logic [5:0]               batch;
 
   // Beat layout
   function automatic logic [63:0] beat(
     input logic [36:0]         entry,
     input logic [1:0]          beat_user,
+    input logic [5:0]          beat_batch,
     input logic                beat_error,
     input logic [RankBits-1:0] beat_rank
   );
@@ -64,6 +69,7 @@ module acq_report_out #(
     beat[36]    = entry[0];
     beat[37]    = beat_error;
     beat[41:40] = beat_user;
+    beat[47:42] = beat_batch;
     beat[52:48] = 5'(beat_rank);
   endfunction
 
@@ -81,8 +87,9 @@ module acq_report_out #(
     end
   end
 
-  assign next_beat  = beat(next_entry, user_q, error_q, next_rank_q);
-  assign first_beat = beat(list_entries[36:0], list_user, list_error, '0);
+  assign batch      = user_count_q[7:2];
+  assign next_beat  = beat(next_entry, user_q, batch, error_q, next_rank_q);
+  assign first_beat = beat(list_entries[36:0], list_user, batch, list_error, '0);
 
   acq_clock_gate u_cg_report (
     .clk       (clk),

@@ -26,11 +26,8 @@ step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null 
 # Function: bench on the RTL, coverage and mutants
 step function signoff run signoff/pagosa_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Release 1.2: the patched copy's cases, bench, mutants and report unit bench
-step eco_source make eco-source
-step eco_cases bash -c 'python3 build/pagosa_acq_eco/src/model/gen_cases.py --out build/ci/eco_cases > /dev/null && diff -r -x checks -x README.rst build/pagosa_acq_eco/src/tests/cases build/ci/eco_cases'
-step eco_function signoff run signoff/pagosa_acq-eco.toml --only lock,design,bench,mutants --out build/ci/eco_function
-step eco_unit make eco-unit
+# Unit benches
+step unit make unit UNIT=build/ci/unit
 
 # Flow through global placement and scan stitching, then its checks
 step flow make gplace

@@ -86,3 +86,8 @@ max = 19000
 [[goal]]
 figure = "die_area_um2"
 max = 2306103
+
+# Power budget from release 2.0, on the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 48.0

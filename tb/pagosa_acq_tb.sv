@@ -152,6 +152,8 @@ module pagosa_acq_tb;
   longint core_quiet_to;
   bit core_quiet_reported;
   longint core_reset_entry;
+  bit core_reset_in_report;
+  int core_reset_user;
 
   // Register reset tracking
   bit register_armed;
@@ -266,9 +268,37 @@ module pagosa_acq_tb;
   endfunction
 
   function automatic string describe_beat(logic [63:0] beat);
-    return $sformatf("mag %0d lag %0d bin %0d hyp %0d err %0d user %0d rank %0d rsv %0h",
+    return $sformatf("mag %0d lag %0d bin %0d hyp %0d err %0d user %0d batch %0d rank %0d rsv %0h",
                      beat[23:0], beat[31:24], $signed(beat[35:32]), beat[36], beat[37],
-                     beat[41:40], beat[52:48], {beat[63:53], beat[47:42], beat[39:38]});
+                     beat[41:40], beat[47:42], beat[52:48], {beat[63:53], beat[39:38]});
+  endfunction
+
+  // names of the report fields in which two beats differ
+  function automatic string beat_differences(logic [63:0] got, logic [63:0] expected);
+    logic [63:0] differ;
+    string names;
+    differ = got ^ expected;
+    names = "";
+    if (differ[23:0] != 0) names = {names, " mag"};
+    if (differ[31:24] != 0) names = {names, " lag"};
+    if (differ[35:32] != 0) names = {names, " bin"};
+    if (differ[36]) names = {names, " hyp"};
+    if (differ[37]) names = {names, " err"};
+    if (differ[41:40] != 0) names = {names, " user"};
+    if (differ[47:42] != 0) names = {names, " batch"};
+    if (differ[52:48] != 0) names = {names, " rank"};
+    if ({differ[63:53], differ[39:38]} != 0) names = {names, " rsv"};
+    if ((^got) === 1'bx) names = {names, " unknown"};
+    return names;
+  endfunction
+
+  // User and batch fields of user u of an epoch
+  function automatic logic [1:0] user_field(int u);
+    return 2'(u % 4);
+  endfunction
+
+  function automatic logic [5:0] batch_field(int u);
+    return 6'((u / 4) % 64);
   endfunction
 
   // Case loading
@@ -290,6 +320,29 @@ module pagosa_acq_tb;
     $readmemh({folder, "codes.hex"}, code_memory);
     $readmemh({folder, "expect.hex"}, expect_memory);
     $display("case %s: %0d beats, %0d snapshots, %0d reports", name, stream_beats, snapshot_count, report_count);
+    check_case_numbering(name);
+  endfunction
+
+  // Every case is run from a core reset, so report u of expect.hex must carry
+  // the user and batch of user u of an epoch.  A set made by an older model
+  // fails here rather than on the first beat of batch 1.
+  function automatic void check_case_numbering(string name);
+    logic [63:0] beat;
+    int wrong;
+    wrong = 0;
+    for (int u = 0; u < report_count && u < MAX_USERS; u++) begin
+      for (int rank = 0; rank < LIST_LENGTH; rank++) begin
+        beat = expect_memory[u * LIST_LENGTH + rank];
+        if (beat[41:40] === user_field(u) && beat[47:42] === batch_field(u) && beat[52:48] === 5'(rank)
+            && {beat[63:53], beat[39:38]} === '0)
+          continue;
+        if (wrong == 0)
+          fail($sformatf("case %s: expect.hex report %0d rank %0d reads %016h (%s), expected user %0d batch %0d",
+                         name, u, rank, beat, describe_beat(beat), user_field(u), batch_field(u)));
+        wrong++;
+      end
+    end
+    if (wrong > 1) $display("case %s: %0d beats of expect.hex have the wrong numbering", name, wrong);
   endfunction
 
   // index of the first beat of snapshot n of the loaded stream
@@ -470,8 +523,9 @@ module pagosa_acq_tb;
 
     expected = expect_memory[u * LIST_LENGTH + out_beat];
     if (!out_beat_reported && m_axis_tdata !== expected) begin
-      fail($sformatf("user %0d rank %0d: got %016h (%s), expected %016h (%s)", u, out_beat,
-                     m_axis_tdata, describe_beat(m_axis_tdata), expected, describe_beat(expected)));
+      fail($sformatf("user %0d rank %0d: got %016h (%s), expected %016h (%s), differs in%s", u, out_beat,
+                     m_axis_tdata, describe_beat(m_axis_tdata), expected, describe_beat(expected),
+                     beat_differences(m_axis_tdata, expected)));
       out_beat_reported = 1;
     end
     if (!out_beat_reported && m_axis_tlast !== (out_beat == depth - 1)) begin
@@ -512,9 +566,11 @@ module pagosa_acq_tb;
         core_quiet_to = FOREVER;
         core_quiet_reported = 0;
         core_reset_entry = cycle;
+        core_reset_in_report = out_started;
+        core_reset_user = out_user;
         if (core_armed && (in_beat > 0 || in_user > reports_done || out_started))
-          $display("core reset at edge %0d: snapshot of user %0d at beat %0d, report of user %0d at rank %0d, sending %0b",
-                   cycle, in_user, in_beat, out_user, out_beat, out_started);
+          $display("core reset at edge %0d: snapshot of user %0d at beat %0d, report of user %0d (batch %0d) at rank %0d, sending %0b",
+                   cycle, in_user, in_beat, out_user, batch_field(out_user), out_beat, out_started);
         start_epoch();
       end
     end else begin
@@ -1446,10 +1502,11 @@ module pagosa_acq_tb;
     join
     check_register(code_address(word), '1, code_memory[word], "code word written during a core reset");
 
-    // mid-report
+    // mid-report, asserted from rank 1 so that it also lands inside a report of depth 8
     ready_percent = 60;
-    wait_report_beat(0, 5, 20000);
+    wait_report_beat(0, 1, 20000);
     pulse_core_reset(4);
+    if (!core_reset_in_report) fail("core reset did not land inside the report of user 0");
     ready_percent = 100;
     wait_reports(report_count, report_count * 6000 + 10000);
     finish_traffic(report_count);
@@ -1479,6 +1536,22 @@ module pagosa_acq_tb;
     start_stream(0, snapshot_start(1));
     wait_reports(1, 8000);
     finish_traffic(1);
+
+    // reset in a report of batch 1, after which batch 0 comes first again
+    stream_on = 0;
+    load_case("workload");
+    load_codes(0, 3);
+    pulse_core_reset(4);
+    ready_percent = 70;
+    start_stream(0, stream_beats);
+    wait_report_beat(5, 1, 6 * 6000 + 10000);
+    pulse_core_reset(4);
+    if (!core_reset_in_report || batch_field(core_reset_user) != 1)
+      fail($sformatf("core reset landed at user %0d, sending %0b, not inside a report of batch 1",
+                     core_reset_user, core_reset_in_report));
+    start_stream(0, stream_beats);
+    wait_reports(report_count, report_count * 6000 + 10000);
+    finish_traffic(report_count);
   endtask
 
   // s_axil_aresetn alone at each cycle of a code transfer, with the engine busy.
@@ -1688,6 +1761,8 @@ module pagosa_acq_tb;
     core_quiet_to = FOREVER;
     core_quiet_reported = 0;
     core_reset_entry = UNKNOWN;
+    core_reset_in_report = 0;
+    core_reset_user = 0;
     register_armed = 0;
     register_in_reset = 0;
     register_low_run = 0;

@@ -1,0 +1,97 @@
+Release notes
+=============
+
+Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is a commit, and ``make release`` rebuilds it from a clean clone of that commit, signs it off and builds and checks the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Main change
+   * - 1.0
+     - 625d412
+     - r09
+     - first release, signed off with its hand-off views
+   * - 1.1
+     - c95d5d9
+     - r11, repeated by r12
+     - timing closed at its causes, new clock trees and scan pin pocket
+   * - 1.2
+     - c2cd291
+     - r14
+     - batch number in report bits 47:42, as an ECO on release 1.1's database
+   * - 2.0
+     - in progress
+     -
+     - power recovery, batch field in the base RTL
+
+Release 1.2 is still rebuilt from its commit with ``make release``, and run r14 was its sign-off. Its build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+
+Release 2.0
+-----------
+
+Release 2.0 is in progress, and its figures will be added when it is signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 puts the batch number, (u div 4) mod 64, into bits 47:42 of every report beat (``doc/interface.rst``, section Report stream). Nothing else changed at the ports, in the register map or in the cycle of any beat. The field is taken from bits 7:2 of the report unit's user count. That count equals u while user u's report is sent, because a report is copied only after the previous one has been counted.
+
+We built it as a functional ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stayed as they were:
+
+* ``eco/batch_number.patch`` changed the report unit, the model, the bench and the test cases, and added a unit bench of the report unit that takes the field past its wrap. ``make`` applied it to a copy in ``build/pagosa_acq_eco/src``.
+* ``make eco-route`` synthesized the patched RTL with the flow's own script, and ``eco/cone.py`` found what it adds to the release netlist, 6 registers and 16 gates (registers matched by name, logic by structure). ``eco/eco.tcl`` put that into the routed database. Every cell of release 1.1 stayed where it was, the new flops joined scan chain 10 and were hung on a new clock leaf, the six tie cells that drove the field were removed, and only the touched nets were routed again.
+* ``signoff/pagosa_acq-eco.toml`` signed the ECO off with the same locked limits, a ``[frozen]`` table that starts from release 1.1's database, and goals on the cells added and moved and the nets rerouted. The frozen items are the ports, pins, pin order, outline, placement and clock tree, with the removed ties and the added flops and leaf buffer excepted.
+
+At commit c2cd291, ``make signoff`` builds release 1.1's database from a clean checkout and signs it off, then builds the ECO and signs that off, each with the own checks. ``make views`` writes the views of the ECO database and, beside them in ``build/views/frozen``, release 1.1's LEF, and ``make view-checks`` requires the two LEFs to be equal. Release 1.1 alone is built there by ``make signoff-base``, and its views by ``make views VIEWS_DB=build/pagosa_acq VIEWS_PARASITICS=build/signoff/pagosa_acq/parasitics``.
+
+From a clean clone of c2cd291, ``make release`` did all of this in 83 minutes on 8 threads and repeated runs r12 and r13 exactly (run r14, ``runs/r14-release.rst``). Both configurations gave SIGNOFF PASS, ``pagosa_acq`` (release 1.1) with 30 checks and ``pagosa_acq-eco`` (release 1.2) with 31, the latter including ``frozen``, the goals and the record. Every own check on both databases and every view check passed, and nothing stood in ``signoff/pending``. The commits after c2cd291 change no build result. They add records and documents, the installation of GNU patch in CI, and the database that ``make picture`` draws. ``doc/integration.rst`` lists the views that the chip must take again.
+
+.. list-table:: Release 1.2 against its ECO goals (run r13, repeated in r14)
+   :header-rows: 1
+
+   * - Goal, set from an estimate before the first ECO run
+     - Limit
+     - Measured
+   * - cells added
+     - 40
+     - 31, with 6 tie cells removed
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 250
+     - 86
+
+The ECO repairs nothing, so no path of release 1.1 changed. The new paths met the flow's margins as placed, with worst setup +1.581 ns and hold +0.042 ns before routing (runs r13 and r14). Sign-off's worst setup (+0.728 ns), hold (+0.060 ns) and clock-pin slew equal release 1.1's (r14 against r11). The clock-pin slew is 44.1 ps at the typical corner, with the tree as built and the one leaf buffer that the ECO added. Every timing, clock and IR figure of release 1.1 stayed as it was, and the power on the workload went from 56.2 to 56.3 mW. The layout picture of the README is run r13's ECO database, which differs from release 1.1's by the 31 cells east of the report unit.
+
+The patched bench checks the field on every beat of every run and across core resets. The unit bench (``make eco-unit``, run in CI) takes it over 256 users, through the wrap and across three core resets. The wrap needs a unit bench because a top-level run would need over 600,000 cycles to reach it. Mutants of the field that the unit bench catches survive the top-level bench, which reaches batch 1 only (mutants run by hand for run r13, ``runs/r13-eco.rst``). The change was reviewed against the interface specification and the frozen database before the first ECO run, and its five findings and their fixes are in ``doc/design_review.rst``.
+
+Two items were left open:
+
+* The SDC views of release 1.2 name another ``clk`` reference register than release 1.1's, with the same budgets. How far the old register stands from the new mean arrival was not measured (run r13's views, ``doc/integration.rst``).
+* The ECO stage script repeats the incremental routing and antenna steps of ``flow/eco.tcl`` and ``flow/droute.tcl`` rather than share them, since release 1.1's flow scripts had to stay as they were.
+
+Release 1.1
+-----------
+
+From a clean clone of c95d5d9, ``make release`` ran the flow to GDS, the sign-off command and the own checks, then built the views and their checks, in 51 minutes on 8 threads (run r11, ``runs/r11-release.rst``). It repeated run r10 (``runs/r10-closure.rst``) exactly, and ``make signoff`` from a clean clone of f611a4f, which adds the records, repeated it again (run r12). Later commits change no result of its flow, and run r14 rebuilt its database byte for byte. Its worst setup slack is +0.728 ns, its hold +0.060 ns and its power 56.2 mW.
+
+Each change from release 1.0 was made at its cause:
+
+* The clock trees are built per zone with the tree builder's obstruction handling off, and every SRAM clock pin has a buffer of its own. The tree meets the clock-pin slew limit as built, at 44 ps at the typical corner at sign-off with the longest leaf net 154 µm, and the flow's own ECO adds no clock buffer (runs r10 and r11, ``runs/r10-clock-trees.txt``).
+* The south-west pocket is fenced for the 26 scan port buffers and holds no register (run r10's final database).
+* The flow reads its SDC again once the parasitics are in, and counts the port budgets from the register nearest the mean arrival of the slow corner, as sign-off does. On run r10 its timing equals sign-off's at the slow corner to the picosecond in both modes. It reads hold 4 ps worse at the fast corner, where one register must serve both corners and that of ``s_axil_aclk`` stands 8.6 ps from the mean (``runs/r10-correlation.txt``). The flow's ECO margins are 0.05 ns for setup and 0.03 ns for hold.
+* The report and length-error counters count a cycle after their event, from flops, so no input port reaches a carry chain. The AXI4-Lite read data of a code read is loaded in every cycle of its state, without the acknowledge's enable. The worst setup path is now arithmetic at +0.728 ns, and the paths that bound release 1.0 (+0.036 ns in r09) have over 1 ns (runs r10 and r11).
+* The ``s_axil_aclk`` window is set as a source latency at its middle with half its width as uncertainty between the clocks. This times every crossing as before and takes 1.0 ns of false skew off the AXI4-Lite paths. The delay cells in the north-east corner fell from 10,598 µm² in r08 to 3,805 µm² in r10 after the tree.
+
+The Liberty port timing of the views changed with these, the ``s_axil_*`` arcs among them (``doc/integration.rst``). The LEF is unchanged.
+
+Release 1.0
+-----------
+
+From a clean clone of 625d412, ``make release`` ran the flow to GDS, the sign-off command and the own checks, then built the views and their checks, in 53 minutes on 8 threads (run r09). Later commits change no flow result. They add records, documents, report scripts and an SDC branch that only a report session takes.
+
+``make views`` writes the hand-off views into ``build/views`` from the signed-off database and the sign-off run's parasitics, with file names after the block (``pagosa_acq.gds``, ``pagosa_acq.v``, ``pagosa_acq.lef``, ``pagosa_acq_slow.spef``, ``pagosa_acq_func.sdc``, ``pagosa_acq_slow.lib`` and their fast-corner and ``shift`` counterparts). ``doc/integration.rst`` (section Views) describes each of them. ``make view-checks`` compares the LEF with the routed database and the Liberty models' port timing with flat timing of the block at each corner, within 10 ps optimistic and 25 ps pessimistic. It also reads each SDC against the final netlist, and no object may be left unfound. ``make view-checks-selftest`` shows each check failing on a damaged input.

@@ -1,0 +1,33 @@
+# Unit benches, each built with Verilator from the RTL and the kit's cell models
+# (clock gates and SRAMs), and passed only on a last line of BENCH PASS or 'N passed, 0 failed'
+
+UNIT ?= build/unit
+UNIT_BENCHES := acq_fft acq_code_mult acq_sram acq_report_out
+UNIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+UNIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_MODELS := $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v \
+  $(UNIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(UNIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach size,2P_512x32 2P_256x32 1P_512x32 1P_256x32,$(UNIT_SRAMS)/RM_IHPSG13_$(size)_c2_bm_bist.v)
+UNIT_RTL := $(filter-out rtl/pagosa_acq.sv,$(RTL_FILES))
+UNIT_PLUSARGS_acq_fft := +vectors=tests/cases/fft_unit
+
+.PHONY: unit $(UNIT_BENCHES:%=unit-%)
+
+unit:
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	  echo "== $$bench"; $(MAKE) --no-print-directory unit-$$bench || failed="$$failed $$bench"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit benches failed:$$failed"; exit 1; fi; \
+	echo "unit benches passed"
+
+$(UNIT_BENCHES:%=unit-%): unit-%:
+	@rm -rf $(UNIT)/$*
+	@mkdir -p $(UNIT)/$*
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 --top-module $*_tb \
+	  --Mdir $(UNIT)/$* -o bench $(UNIT_RTL) tb/unit/$*_tb.sv $(UNIT_MODELS) > $(UNIT)/$*/build.log 2>&1 \
+	  || { tail -20 $(UNIT)/$*/build.log; false; }
+	$(UNIT)/$*/bench $(UNIT_PLUSARGS_$*) > $(UNIT)/$*/run.log 2>&1 || true
+	@grep -v '^- ' $(UNIT)/$*/run.log | grep -v '^ *$$' | tail -3
+	@grep -v '^- ' $(UNIT)/$*/run.log | grep -v '^ *$$' | tail -1 | grep -Eq '^(BENCH PASS|[0-9]+ passed, 0 failed)$$' \
+	  || { echo "unit-$*: the bench did not pass"; false; }
