@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and the release 1.2 change before its first ECO run. Each review was held by reviewers who had no part in the plan or the change. For the plan they had only the requirements and the plan to hand, and for the ECO the change with its stage, the interface specification and the frozen database. They worked concrete cases through them and reported only faults that they could show. Each finding below comes with its failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
+The plan was reviewed against the requirements before design work began, the release 1.2 change before its first ECO run, and the release 2.0 power plan before its RTL. Each review was held by reviewers who had no part in the plan or the change. For the plan they had only the requirements and the plan to hand, and for the ECO the change with its stage, the interface specification and the frozen database. They worked concrete cases through them and reported only faults that they could show. Each finding below comes with its failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
 
 Findings on the plan
 --------------------
@@ -147,3 +147,35 @@ The batch-number change (``eco/batch_number.patch`` at commit c2cd291) and the E
      - The view checks on the ECO's views.
 
 The review worked these cases through and found them sound. USER_COUNT changes one edge after a report's last beat and the next report is copied one edge later at the earliest, so every beat of user u carries bits 7:2 of u, at a core reset, at user 255 to 256 and at 65,535 to 65,536 (65,536 is a multiple of 256), with the report stream held off, and for a report dropped by a reset. A unit run checked 673,434 beats over 65,836 reports without a mismatch. While ``m_axis_tvalid`` is low, bits 47:42 keep the last batch where release 1.1 showed zero, and the specification gives no value to a beat that is not valid. The enable tree of the beat register has 7 free loads for 11 new pins, so one tap buffer is needed. The user count nets have room (4 loads, 0.16 ns at the slow corner). The four clock leaves next to the report ports hold 8 registers each, and hanging the flops on leaves farther off stretched three leaves to 256 µm and took the worst hold from +0.056 to +0.047 ns, so the stage hangs a new leaf buffer on the parent net of a nearby leaf instead. The new flops join the scan chain of ``u_report.tdata_q[49]``, on ``clk``, away from any synchronizer, and that chain grows from 387 to 393 flops against the limit of 500. New functional paths hold by at least +0.267 ns at the fast corner, and the new scan links by at least +0.073 ns in shift.
+
+Findings on the release 2.0 power plan
+--------------------------------------
+
+The power plan (specification, sections The transform, Memories and Clock gating) was reviewed before its RTL was written, with the specification, the interface specification, the cause table of run r15 and release 1.2's routed database to hand. The review recomputed the saving of each change from that database and its workload activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - A ring entry's gate cannot drive its 24 flops. Their clock pins and wire load the gate's output with about 90 fF, where the gate's rise slew is about 0.37 ns at the typical corner against the limit of 0.15 ns, and 24 loads break the fanout limit of 8. The first placed run of the rings showed it: the flow's tree step gave those nets only buffers beside the gate, with leaf nets up to 504 µm and 201 ps of clock-pin slew at the typical corner.
+     - medium
+     - The tree step gives every gate behind a gate a tree of its own from the gate (specification, Clock gating).
+     - The placed runs of r16 (leaf nets at most 166 µm, 50 ps), the clock-tree slew check and sign-off's ``clocks`` on the release run.
+   * - P2
+     - The plan's wording implies that the rings' 13.7 mW falls close to zero. An entry that is not clocked still takes 1.5 to 2.8 µW, because the input word reaches every entry's D pin, and a read tree of 2:1 multiplexers toggles its select lines in every cycle, about 1.4 mW. The review put the rings' saving at 7.9 mW.
+     - medium
+     - Each change has an expected and a measured saving in the record (``runs/r16-power-changes.rst``). The read is an AND-OR of the one-hot select, which toggles two select lines a cycle.
+     - The placed runs of r16, one for each change.
+   * - P3
+     - Gates on the pin registers of ``u_dl128`` and ``u_dl64`` save nothing, since both macros are read and written in every datapath cycle (duty 0.778, equal to the datapath clock's), and they would add a gate in front of DIN pins that need 1.03 ns of hold at the slow corner.
+     - low
+     - Those two wrappers have no gates.
+     - The SRAM unit bench (both forms of the two-port 256-word wrapper).
+
+The review worked these cases through and found them sound. A ring of D words gives the input of D cycles before from every reset (counted edge by edge for D = 4), and it reads and overwrites an entry at one edge. The rings are pure delays cleared by the core reset, so a reset in the middle of a transform needs no alignment with the stage counters or the forward/inverse select, and while the datapath gate is closed the pointer stops with the rest of the FFT. A gate's clock pin comes before the registers that launch its enable, by the gate and a buffer, so enable setup has over 7 ns and hold gains the same. Scan shift opens every gate, the cascade included. No change adds a cycle to the 27 of the 28-cycle budget. The ring gates sit under the datapath gate and leave idle power alone. The DOUT register gated to the edge after a read holds what the release 1.2 register held in every cycle that a consumer reads, since the macro model changes DOUT only on a read. Slow- and fast-corner timing of the new logic, and the area and IR drop of the added cells, were left to the runs.

@@ -69,6 +69,7 @@ set macro_head_cell sg13g2_buf_8
 set row [dbu 3.78]
 set branch_heads {}
 set macro_heads {}
+set port_gates {}
 
 proc split_loads {loads} {
   set registers {}
@@ -113,6 +114,7 @@ foreach clock_port {clk s_axil_aclk} {
   set driver [add_stage [net_loads [$driver getNet]] $trunk_cell $centre_x $centre_y ${clock_port}_centre]
 
   # Gates and their heads at the centre
+  lappend port_gates {*}$gates
   set offset 0
   foreach gate $gates {
     set x [expr {$centre_x + $offset}]
@@ -235,6 +237,22 @@ set branch_nets {}
 foreach head $branch_heads {
   lappend branch_nets [[[$head findITerm X] getNet] getName]
 }
+
+# Gates behind gates
+# A gate clocked from another gate's branch, as each entry of the FFT's ring delays is,
+# is a sink of that branch's tree, and its registers get a tree of their own from the
+# gate. Left out of the list, its 24 registers got only buffers beside the gate, with
+# leaf nets of 500 um.
+set nested_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell || $inst in $port_gates} continue
+  # The tree builder finds no net whose name holds brackets.
+  set net [[$inst findITerm GCLK] getNet]
+  $net rename [regsub -all {[][\\.]+} [$inst getName] _]_clock
+  lappend branch_nets [$net getName]
+  incr nested_gates
+}
+puts "5_cts: $nested_gates gates behind gates get trees of their own"
 clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -no_insertion_delay -repair_clock_nets -no_obstruction_aware

@@ -168,3 +168,20 @@ selftest-gate-latency: $(SELFTEST)/no_tvalid.v $(CHECKS)/models/sg13g2_liberty.v
 	$(call own_check,gate_latency,$(SELFTEST),python3 scripts/checks/gate_latency.py --netlist $(SELFTEST)/no_tvalid.v \
 	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
+
+# Power estimate of the placed block with the clock tree, on the workload. The activity is
+# the sign-off command's own workload run on this netlist: its power check stops at
+# extraction on a database without wires, after the activity is written. Wires are
+# estimated from placement, which read 0.8 mW above sign-off on release 1.2's routed block.
+POWER_PLACED ?= build/power_placed
+power-placed: $(B)/5_cts.odb
+	@rm -rf $(POWER_PLACED)
+	@mkdir -p $(POWER_PLACED)/database
+	ln -sf $(abspath $(B)/5_cts.odb) $(POWER_PLACED)/database/6_final.odb
+	-signoff run signoff/$(DESIGN).toml --only power -D run=../$(POWER_PLACED)/database \
+	  --out $(POWER_PLACED)/signoff > $(POWER_PLACED)/signoff.log 2>&1
+	@[ -s $(POWER_PLACED)/signoff/activity/activity.tcl ] || { tail -5 $(POWER_PLACED)/signoff.log; \
+	  echo "power-placed: no workload activity"; false; }
+	POWER_ODB=$(B)/5_cts.odb POWER_ACTIVITY=$(POWER_PLACED)/signoff/activity/activity.tcl POWER_SPEF= \
+	  POWER_DUMP=$(POWER_PLACED)/dump $(CHECKS_OPENROAD) scripts/runs/power_dump.tcl > $(POWER_PLACED)/dump.log 2>&1
+	python3 scripts/runs/power_breakdown.py --dump $(POWER_PLACED)/dump --out $(POWER_PLACED)/breakdown.txt | head -8

@@ -8,6 +8,7 @@ module acq_code_banks (
   input  logic        clk,
   input  logic        arbiter_rst_n,
   input  logic        bank_rst_n,
+  input  logic        scan_en,
 
   input  logic        code_rd_en,
   input  logic [9:0]  code_rd_addr,
@@ -46,6 +47,7 @@ module acq_code_banks (
   logic        read_bank_s2;
   logic        read_bank_s3;
   logic [31:0] host_rdata_q;
+  logic        host_rdata_clk;
 
   // Arbitration, engine first
   assign engine_bank     = code_rd_addr[9];
@@ -70,6 +72,7 @@ module acq_code_banks (
   acq_sram_1p_512x32 u_code0 (
     .clk     (clk),
     .rst_n   (bank_rst_n),
+    .scan_en (scan_en),
     .en      (bank_en[0]),
     .we      (host_en[0] & host_we),
     .addr    (bank_addr[0]),
@@ -81,6 +84,7 @@ module acq_code_banks (
   acq_sram_1p_512x32 u_code1 (
     .clk     (clk),
     .rst_n   (bank_rst_n),
+    .scan_en (scan_en),
     .en      (bank_en[1]),
     .we      (host_en[1] & host_we),
     .addr    (bank_addr[1]),
@@ -116,7 +120,6 @@ module acq_code_banks (
       read_bank_s1 <= 1'b0;
       read_bank_s2 <= 1'b0;
       read_bank_s3 <= 1'b0;
-      host_rdata_q <= '0;
     end else begin
       ready_q      <= 1'b1;
       read_s1      <= host_grant & ~host_we;
@@ -126,9 +129,22 @@ module acq_code_banks (
       read_bank_s2 <= read_bank_s1;
       read_bank_s3 <= read_bank_s2;
       ack_q        <= host_req & (ack_q | (host_grant & host_we) | read_s3);
-      if (read_s3) begin
-        host_rdata_q <= read_bank_s3 ? bank_data[1] : bank_data[0];
-      end
+    end
+  end
+
+  // Host read word
+  acq_clock_gate u_cg_host_rdata (
+    .clk       (clk),
+    .enable    (read_s3 | ~arbiter_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (host_rdata_clk)
+  );
+
+  always_ff @(posedge host_rdata_clk or negedge arbiter_rst_n) begin
+    if (!arbiter_rst_n) begin
+      host_rdata_q <= '0;
+    end else begin
+      host_rdata_q <= read_bank_s3 ? bank_data[1] : bank_data[0];
     end
   end
 

@@ -7,6 +7,7 @@
 module acq_code_mult (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               wr_en,
   input  logic [8:0]         wr_addr,
   input  logic signed [11:0] wr_re,
@@ -49,6 +50,7 @@ module acq_code_mult (
   acq_sram_2p_512x32 u_sbuf (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (wr_en),
     .wr_addr (wr_addr),
     .wr_data ({8'b0, wr_im, wr_re}),

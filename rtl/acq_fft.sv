@@ -2,12 +2,14 @@
 //
 // Eight butterflies (BF2I and BF2II in turn) with feedback delays of 128 down
 // to 1 word, and twiddle multipliers after stages 2, 4 and 6. The delays of
-// 128 and 64 are circular buffers in two-port SRAM, the others are flops.
+// 128 and 64 are circular buffers in two-port SRAM, the others are flops,
+// as gated rings from 32 down to 4.
 // Inverse frames are conjugated in the input register and in the last stage
 // register, and the start flag travels with the first word of every frame.
 module acq_fft (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_start,
   input  logic               in_inverse,
   input  logic signed [11:0] in_re,
@@ -99,9 +101,12 @@ module acq_fft (
     end
   end
 
-  acq_sram_2p_256x32 u_dl128 (
+  acq_sram_2p_256x32 #(
+    .GATED (1'b0)
+  ) u_dl128 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (1'b1),
     .wr_addr (delay_address_s0),
     .wr_data ({8'b0, dl_in_im[1], dl_in_re[1]}),
@@ -132,9 +137,12 @@ module acq_fft (
     .out_im       (bf_im[2])
   );
 
-  acq_sram_2p_256x32 u_dl64 (
+  acq_sram_2p_256x32 #(
+    .GATED (1'b0)
+  ) u_dl64 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (1'b1),
     .wr_addr (delay_address_s0),
     .wr_data ({8'b0, dl_in_im[2], dl_in_re[2]}),
@@ -180,6 +188,7 @@ module acq_fft (
   acq_fft_delay #(.DEPTH(32)) u_dl32 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .in_re  (dl_in_re[3]),
     .in_im  (dl_in_im[3]),
     .out_re (dl_out_re[3]),
@@ -207,6 +216,7 @@ module acq_fft (
   acq_fft_delay #(.DEPTH(16)) u_dl16 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .in_re  (dl_in_re[4]),
     .in_im  (dl_in_im[4]),
     .out_re (dl_out_re[4]),
@@ -247,6 +257,7 @@ module acq_fft (
   acq_fft_delay #(.DEPTH(8)) u_dl8 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .in_re  (dl_in_re[5]),
     .in_im  (dl_in_im[5]),
     .out_re (dl_out_re[5]),
@@ -274,6 +285,7 @@ module acq_fft (
   acq_fft_delay #(.DEPTH(4)) u_dl4 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .in_re  (dl_in_re[6]),
     .in_im  (dl_in_im[6]),
     .out_re (dl_out_re[6]),
@@ -314,6 +326,7 @@ module acq_fft (
   acq_fft_delay #(.DEPTH(2)) u_dl2 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .in_re  (dl_in_re[7]),
     .in_im  (dl_in_im[7]),
     .out_re (dl_out_re[7]),
@@ -341,6 +354,7 @@ module acq_fft (
   acq_fft_delay #(.DEPTH(1)) u_dl1 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .in_re  (dl_in_re[8]),
     .in_im  (dl_in_im[8]),
     .out_re (dl_out_re[8]),

@@ -7,6 +7,7 @@
 module acq_fold (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               inverse_valid,
   input  logic               inverse_half_b,
@@ -56,6 +57,7 @@ module acq_fold (
   acq_sram_1p_256x32 u_plane (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .en      (inverse_valid),
     .we      (~inverse_half_b),
     .addr    (out_index),

@@ -2,6 +2,7 @@
 module acq_sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -16,23 +17,65 @@ module acq_sram_1p_512x32 (
   logic [8:0]  addr_s1;
   logic [31:0] wr_data_s1;
   logic [31:0] wr_mask_s1;
+  logic        ren_s2;
   logic [31:0] rd_data_s3;
   logic [31:0] mem_dout;
+  logic        address_clk;
+  logic        write_clk;
+  logic        dout_clk;
 
-  // pin registers
+  // Pin clock gates
+  acq_clock_gate u_cg_address (
+    .clk       (clk),
+    .enable    (en | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  acq_clock_gate u_cg_write (
+    .clk       (clk),
+    .enable    ((en & we) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  acq_clock_gate u_cg_dout (
+    .clk       (clk),
+    .enable    (ren_s2 | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (dout_clk)
+  );
+
+  // Enable pin registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      men_s1     <= 1'b0;
-      wen_s1     <= 1'b0;
-      ren_s1     <= 1'b0;
-      addr_s1    <= '0;
+      men_s1 <= 1'b0;
+      wen_s1 <= 1'b0;
+      ren_s1 <= 1'b0;
+      ren_s2 <= 1'b0;
+    end else begin
+      men_s1 <= en;
+      wen_s1 <= en & we;
+      ren_s1 <= en & ~we;
+      ren_s2 <= ren_s1;
+    end
+  end
+
+  // Address pin register
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_s1 <= '0;
+    end else begin
+      addr_s1 <= addr;
+    end
+  end
+
+  // Write data and mask pin registers
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_data_s1 <= '0;
       wr_mask_s1 <= '0;
     end else begin
-      men_s1     <= en;
-      wen_s1     <= en & we;
-      ren_s1     <= en & ~we;
-      addr_s1    <= addr;
       wr_data_s1 <= wr_data;
       wr_mask_s1 <= wr_mask;
     end
@@ -58,9 +101,10 @@ module acq_sram_1p_512x32 (
     .A_BIST_BM   ('0)
   );
 
-  // The macro holds DOUT between reads, so the DOUT register loads every
-  // cycle and nothing sits between the pin and the flop.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // DOUT register, clocked only at the edge after a read, so a write leaves
+  // rd_data alone. Nothing sits between the pin and the flop, because
+  // clock-to-DOUT leaves little of the cycle.
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data_s3 <= '0;
     end else begin

@@ -2,6 +2,7 @@
 module acq_sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -15,22 +16,64 @@ module acq_sram_2p_512x32 (
   logic [31:0] wr_data_s1;
   logic        rd_en_s1;
   logic [8:0]  rd_addr_s1;
+  logic        rd_en_s2;
   logic [31:0] rd_data_s3;
   logic [31:0] mem_dout;
+  logic        write_clk;
+  logic        read_clk;
+  logic        dout_clk;
 
-  // pin registers
+  // Pin clock gates
+  acq_clock_gate u_cg_write (
+    .clk       (clk),
+    .enable    (wr_en | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  acq_clock_gate u_cg_read (
+    .clk       (clk),
+    .enable    (rd_en | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  acq_clock_gate u_cg_dout (
+    .clk       (clk),
+    .enable    (rd_en_s2 | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (dout_clk)
+  );
+
+  // Enable pin registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en_s1   <= 1'b0;
+      wr_en_s1 <= 1'b0;
+      rd_en_s1 <= 1'b0;
+      rd_en_s2 <= 1'b0;
+    end else begin
+      wr_en_s1 <= wr_en;
+      rd_en_s1 <= rd_en;
+      rd_en_s2 <= rd_en_s1;
+    end
+  end
+
+  // Write pin registers
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_addr_s1 <= '0;
       wr_data_s1 <= '0;
-      rd_en_s1   <= 1'b0;
-      rd_addr_s1 <= '0;
     end else begin
-      wr_en_s1   <= wr_en;
       wr_addr_s1 <= wr_addr;
       wr_data_s1 <= wr_data;
-      rd_en_s1   <= rd_en;
+    end
+  end
+
+  // Read address pin register
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr_s1 <= '0;
+    end else begin
       rd_addr_s1 <= rd_addr;
     end
   end
@@ -72,9 +115,9 @@ module acq_sram_2p_512x32 (
     .B_BIST_BM   ('0)
   );
 
-  // The macro holds DOUT between reads, so the DOUT register loads every
-  // cycle and nothing sits between the pin and the flop.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // DOUT register, clocked at the edge after each read. Nothing sits between
+  // the pin and the flop, because clock-to-DOUT leaves little of the cycle.
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data_s3 <= '0;
     end else begin

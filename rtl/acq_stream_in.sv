@@ -6,6 +6,7 @@
 module acq_stream_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
 
   input  logic [31:0] s_axis_tdata,
@@ -55,6 +56,7 @@ module acq_stream_in (
   logic        long_event_q;
   logic [15:0] short_count_q;
   logic [15:0] long_count_q;
+  logic        length_clk;
 
   logic        accept;
   logic        write_en_d;
@@ -201,11 +203,24 @@ module acq_stream_in (
     if (!rst_n) begin
       short_event_q <= 1'b0;
       long_event_q  <= 1'b0;
-      short_count_q <= '0;
-      long_count_q  <= '0;
     end else begin
       short_event_q <= short_event;
       long_event_q  <= long_event;
+    end
+  end
+
+  acq_clock_gate u_cg_length (
+    .clk       (clk),
+    .enable    (short_event_q | long_event_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_count_q <= '0;
+      long_count_q  <= '0;
+    end else begin
       if (short_event_q && short_count_q != 16'hffff) begin
         short_count_q <= short_count_q + 16'd1;
       end
@@ -218,6 +233,7 @@ module acq_stream_in (
   acq_sram_2p_512x32 u_ibuf (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (write_en_s1),
     .wr_addr (write_addr_s1),
     .wr_data (write_data_s1),

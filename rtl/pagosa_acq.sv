@@ -122,6 +122,7 @@ module pagosa_acq (
   acq_stream_in u_stream (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (ctrl_enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -210,6 +211,7 @@ module pagosa_acq (
   acq_fft u_fft (
     .clk         (datapath_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_start    (fft_in_start),
     .in_inverse  (fft_in_inverse),
     .in_re       (fft_in_re),
@@ -249,6 +251,7 @@ module pagosa_acq (
   acq_code_mult u_code_mult (
     .clk       (datapath_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .wr_en     (spectrum_wr_en),
     .wr_addr   (spectrum_wr_addr),
     .wr_re     (fft_out_re),
@@ -271,6 +274,7 @@ module pagosa_acq (
   acq_fold u_fold (
     .clk                  (fold_clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .inverse_valid        (inverse_valid),
     .inverse_half_b       (inverse_half_b),
     .bin_index            (bin_index),
@@ -391,6 +395,7 @@ module pagosa_acq (
     .clk           (clk),
     .arbiter_rst_n (arbiter_rst_n),
     .bank_rst_n    (bank_rst_n),
+    .scan_en       (scan_en),
     .code_rd_en    (code_rd_en),
     .code_rd_addr  (code_rd_addr),
     .code_rd_data  (code_rd_data),

@@ -23,6 +23,7 @@ module acq_code_mult_tb;
   acq_code_mult dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .wr_en     (wr_en),
     .wr_addr   (wr_addr),
     .wr_re     (wr_re),

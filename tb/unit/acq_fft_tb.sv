@@ -22,6 +22,7 @@ module acq_fft_tb;
   acq_fft dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_start    (in_start),
     .in_inverse  (in_inverse),
     .in_re       (in_re),
