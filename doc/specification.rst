@@ -73,7 +73,9 @@ The forward transform of 256 complex words x[0..255] is the radix-2\ :sup:`2` de
 
 The inverse transform is the forward one with conjugation at its input and output, ``ifft(X) = conj(fft(conj(X)))``. Its scaling by 1/256 comes from the eight shifts, as in the forward direction. The butterflies are the same in both directions, so the forward/inverse select acts only at the two conjugators.
 
-In the R2²SDF pipeline each stage s (1 to 8) has a feedback delay of 256/2\ :sup:`s` words. The 128- and 64-word delays are the two-port macros ``u_dl128`` and ``u_dl64``, used as circular buffers, and the delays of 32 to 1 are flops. The pipeline computes exactly the flow graph above, in the order above.
+In the R2²SDF pipeline each stage s (1 to 8) has a feedback delay of 256/2\ :sup:`s` words. The 128- and 64-word delays are the two-port macros ``u_dl128`` and ``u_dl64``, used as circular buffers. The delays of 32, 16, 8 and 4 words are flop ring buffers, and those of 2 and 1 are plain shift registers. The pipeline computes exactly the flow graph above, in the order above.
+
+A ring buffer of D words has D − 1 entries of 24 bits and an output register. A pointer counts 0 to D − 2 and wraps. In every datapath clock the output register takes the entry at the pointer and that entry takes the new input word, so the entry's old word is read and overwritten at the same edge, and the output register holds the word written D cycles before, as the last stage of a D-word shift register would. Each entry has its own clock gate, enabled while the pointer selects it, so an entry is clocked once every D − 1 cycles and only the output register and the pointer are clocked every cycle. The read is an AND-OR of the same one-hot select that enables the gates, so that a pointer step toggles two select lines instead of the select pins of a whole multiplexer tree. The core reset clears the pointer, the entries and the output register, exactly as it clears a shift register, so the delay is D cycles from every start and the pointer needs no alignment with the stage counters or the forward/inverse select. The latency of every stage is unchanged.
 
 Per-user processing
 -------------------
@@ -156,9 +158,9 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - IA(d) outputs of the current bin, by output position
 
-At the slow corner the clock-to-DOUT is 6.56 ns for the two-port 512×32, 6.38 ns for the single-port 512×32 and about 5.2 ns for the 256-word macros, out of an 8.33 ns period. So every DOUT bit goes straight into a flop placed at its pin. DIN holds for 1.03 ns at the slow corner, so every input pin is driven by a flop and gets hold delay in the layout. Bit masks are tied high, except on the code banks, whose byte masks follow the write strobes. BIST inputs are tied low and A_DLY and B_DLY high. No cycle reads and writes the same address of a two-port macro. The plane is written during IA(d) output and read during IB(d) output, and the B sample waits three cycles in flops while its A sample is read. The last write of IA(d) falls in the cycle before the first output of IB(d), so the read cannot be issued earlier, and the single-port plane never sees a read and a write in one cycle.
+At the slow corner the clock-to-DOUT is 6.56 ns for the two-port 512×32, 6.38 ns for the single-port 512×32 and about 5.2 ns for the 256-word macros, out of an 8.33 ns period. So every DOUT bit goes straight into a flop placed at its pin. That DOUT register loads only at the edge after a read, since the macro holds DOUT between reads. The address pin register loads only with a request and the write-data and mask pin registers only with a write, since the macro ignores them otherwise. The enable pin registers load every cycle. The delay-line macros ``u_dl128`` and ``u_dl64`` are read and written in every cycle of a transform, so their pin registers stay on the datapath clock without gates of their own. DIN holds for 1.03 ns at the slow corner, so every input pin is driven by a flop and gets hold delay in the layout. Bit masks are tied high, except on the code banks, whose byte masks follow the write strobes. BIST inputs are tied low and A_DLY and B_DLY high. No cycle reads and writes the same address of a two-port macro. The plane is written during IA(d) output and read during IB(d) output, and the B sample waits three cycles in flops while its A sample is read. The last write of IA(d) falls in the cycle before the first output of IB(d), so the read cannot be issued earlier, and the single-port plane never sees a read and a write in one cycle.
 
-The engine has priority on the code banks, and a host access waits for a free cycle. While users 0 and 1 run, bank 1 is free, and the other way round. The code banks and their arbiter run on the ungated clock and are reset by the register-domain reset, so the host can load codes while the engine is idle or in reset.
+The engine has priority on the code banks, and a host access waits for a free cycle. While users 0 and 1 run, bank 1 is free, and the other way round. The code banks and their arbiter run on clocks that the datapath gate never stops and are reset by the register-domain reset, so the host can load codes while the engine is idle or in reset.
 
 Clocks and resets
 -----------------
@@ -170,7 +172,48 @@ Each reset port is sampled by a two-flop synchronizer in each domain that it rea
 Clock gating
 ------------
 
-Clock gates are ``acq_clock_gate`` wrappers around sg13g2_slgcp_1, with the test enable on ``scan_en``. They gate the peak list, the report buffer, the register bank, the fold pipeline and the whole datapath once the FFT has drained. The sequencer, the stream unit, the code banks and their arbiter stay on free clocks.
+Clock gates are ``acq_clock_gate`` wrappers around sg13g2_slgcp_1, with the test enable on ``scan_en``. Every gate also opens while the reset of its registers is asserted, so that gated registers see clock edges during reset even when the reset never had a falling edge. Scan shift opens every gate, and in capture each gate follows its functional enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - datapath
+     - FFT, code multiply, spectrum buffer and their SRAM pins
+     - the FFT holds data, until it has drained
+   * - fold
+     - fold pipeline's valid and last flags, and the plane
+     - fold active
+   * - fold stage (one per stage from s1 to s6)
+     - data of one fold stage (tag and B word, sums, squares, magnitudes)
+     - the stage's valid flag takes 1 at this edge, under the fold gate
+   * - ring entry (one per entry, 56 in all)
+     - one 24-bit entry of the 32-, 16-, 8- or 4-word delay
+     - pointer selects the entry, under the datapath gate
+   * - SRAM write pins (one per macro but the delay lines)
+     - write address, data and mask pin registers (single-port: data and mask)
+     - write request
+   * - SRAM address pins (one per macro but the delay lines)
+     - read address pin register (single-port: the address)
+     - read request (single-port: any request)
+   * - SRAM read data (one per macro but the delay lines)
+     - DOUT register
+     - a read at the previous edge
+   * - host read word
+     - code banks' AXI4-Lite read data
+     - read word captured
+   * - length counters
+     - short and long snapshot counters
+     - counter event
+   * - peak list, report buffer, register bank
+     - as named
+     - insert or copy, report copy, register access
+
+The sequencer, the stream unit's state and the code banks' arbiter stay on the free clock. The fold's last stage (larger magnitude and hypothesis) stays on the fold clock, because the sorter's insert path starts there and a stage gate would clock it later.
+
+A gate that stands behind another gate, as every ring entry does under the datapath gate, is a sink of that branch's tree, and its registers get a tree of their own from the gate, since the gate cell cannot drive 24 clock pins within the slew limit and the fanout limit of 8. Those registers are clocked one gate and one or two buffers later than the rest of the branch, which the flow's timing repair sees like any other skew.
 
 Scan
 ----

@@ -3,7 +3,9 @@
 // reads its position from the plane in its own cycle and waits three cycles
 // in flops for the word, because the plane is single-port and the read may
 // not move ahead into IA's last write. Four stages then form |A+B|^2 and
-// |A-B|^2, shift them right by two and keep the larger, A+B on a tie.
+// |A-B|^2, shift them right by two and keep the larger, A+B on a tie. The
+// data of each stage up to s6 is clocked only behind a valid B word, so IA
+// frames leave the pipeline still.
 module acq_fold (
   input  logic               clk,
   input  logic               rst_n,
@@ -68,10 +70,29 @@ module acq_fold (
   assign plane_re = plane_data[11:0];
   assign plane_im = plane_data[23:12];
 
+  // Stage gates
+  logic       valid_s1;
+  logic       valid_s2;
+  logic       valid_s3;
+  logic       valid_s4;
+  logic       valid_s5;
+  logic       valid_s6;
+  logic       valid_s7;
+  logic [6:1] stage_enable;
+  logic [6:1] stage_clk;
+
+  assign stage_enable = {valid_s5, valid_s4, valid_s3, valid_s2, valid_s1, inverse_valid & inverse_half_b};
+
+  for (genvar s = 1; s <= 6; s++) begin : g_stage
+    acq_clock_gate u_cg_stage (
+      .clk       (clk),
+      .enable    (stage_enable[s] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[s])
+    );
+  end
+
   // B waits for the plane read
-  logic               valid_s1;
-  logic               valid_s2;
-  logic               valid_s3;
   logic               last_s1;
   logic               last_s2;
   logic               last_s3;
@@ -85,65 +106,97 @@ module acq_fold (
   logic signed [11:0] b_re_s3;
   logic signed [11:0] b_im_s3;
 
+  // Valid and last flags, clocked in every fold cycle
+  logic last_s4;
+  logic last_s5;
+  logic last_s6;
+  logic last_s7;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_s1 <= 1'b0;
       valid_s2 <= 1'b0;
       valid_s3 <= 1'b0;
+      valid_s4 <= 1'b0;
+      valid_s5 <= 1'b0;
+      valid_s6 <= 1'b0;
+      valid_s7 <= 1'b0;
       last_s1  <= 1'b0;
       last_s2  <= 1'b0;
       last_s3  <= 1'b0;
-      tag_s1   <= '0;
-      tag_s2   <= '0;
-      tag_s3   <= '0;
-      b_re_s1  <= '0;
-      b_im_s1  <= '0;
-      b_re_s2  <= '0;
-      b_im_s2  <= '0;
-      b_re_s3  <= '0;
-      b_im_s3  <= '0;
+      last_s4  <= 1'b0;
+      last_s5  <= 1'b0;
+      last_s6  <= 1'b0;
+      last_s7  <= 1'b0;
     end else begin
       valid_s1 <= inverse_valid & inverse_half_b;
-      last_s1  <= inverse_valid & inverse_half_b & user_last;
-      tag_s1   <= {lag, bin};
-      b_re_s1  <= out_re;
-      b_im_s1  <= out_im;
-
       valid_s2 <= valid_s1;
-      last_s2  <= last_s1;
-      tag_s2   <= tag_s1;
-      b_re_s2  <= b_re_s1;
-      b_im_s2  <= b_im_s1;
-
       valid_s3 <= valid_s2;
+      valid_s4 <= valid_s3;
+      valid_s5 <= valid_s4;
+      valid_s6 <= valid_s5;
+      valid_s7 <= valid_s6;
+      last_s1  <= inverse_valid & inverse_half_b & user_last;
+      last_s2  <= last_s1;
       last_s3  <= last_s2;
-      tag_s3   <= tag_s2;
-      b_re_s3  <= b_re_s2;
-      b_im_s3  <= b_im_s2;
+      last_s4  <= last_s3;
+      last_s5  <= last_s4;
+      last_s6  <= last_s5;
+      last_s7  <= last_s6;
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_s1  <= '0;
+      b_re_s1 <= '0;
+      b_im_s1 <= '0;
+    end else begin
+      tag_s1  <= {lag, bin};
+      b_re_s1 <= out_re;
+      b_im_s1 <= out_im;
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_s2  <= '0;
+      b_re_s2 <= '0;
+      b_im_s2 <= '0;
+    end else begin
+      tag_s2  <= tag_s1;
+      b_re_s2 <= b_re_s1;
+      b_im_s2 <= b_im_s1;
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_s3  <= '0;
+      b_re_s3 <= '0;
+      b_im_s3 <= '0;
+    end else begin
+      tag_s3  <= tag_s2;
+      b_re_s3 <= b_re_s2;
+      b_im_s3 <= b_im_s2;
     end
   end
 
   // Sum and difference, 13 bits
-  logic               valid_s4;
-  logic               last_s4;
   logic [11:0]        tag_s4;
   logic signed [12:0] sum_re_s4;
   logic signed [12:0] sum_im_s4;
   logic signed [12:0] diff_re_s4;
   logic signed [12:0] diff_im_s4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      valid_s4   <= 1'b0;
-      last_s4    <= 1'b0;
       tag_s4     <= '0;
       sum_re_s4  <= '0;
       sum_im_s4  <= '0;
       diff_re_s4 <= '0;
       diff_im_s4 <= '0;
     end else begin
-      valid_s4   <= valid_s3;
-      last_s4    <= last_s3;
       tag_s4     <= tag_s3;
       sum_re_s4  <= 13'(plane_re) + 13'(b_re_s3);
       sum_im_s4  <= 13'(plane_im) + 13'(b_im_s3);
@@ -153,26 +206,20 @@ module acq_fold (
   end
 
   // Squares
-  logic        valid_s5;
-  logic        last_s5;
   logic [11:0] tag_s5;
   logic [24:0] sum_re_sq_s5;
   logic [24:0] sum_im_sq_s5;
   logic [24:0] diff_re_sq_s5;
   logic [24:0] diff_im_sq_s5;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
-      valid_s5      <= 1'b0;
-      last_s5       <= 1'b0;
       tag_s5        <= '0;
       sum_re_sq_s5  <= '0;
       sum_im_sq_s5  <= '0;
       diff_re_sq_s5 <= '0;
       diff_im_sq_s5 <= '0;
     end else begin
-      valid_s5      <= valid_s4;
-      last_s5       <= last_s4;
       tag_s5        <= tag_s4;
       sum_re_sq_s5  <= 25'(sum_re_s4 * sum_re_s4);
       sum_im_sq_s5  <= 25'(sum_im_s4 * sum_im_s4);
@@ -182,46 +229,35 @@ module acq_fold (
   end
 
   // Magnitudes, truncated to 24 bits
-  logic        valid_s6;
-  logic        last_s6;
   logic [11:0] tag_s6;
   logic [23:0] sum_magnitude_s6;
   logic [23:0] diff_magnitude_s6;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[6] or negedge rst_n) begin
     if (!rst_n) begin
-      valid_s6          <= 1'b0;
-      last_s6           <= 1'b0;
       tag_s6            <= '0;
       sum_magnitude_s6  <= '0;
       diff_magnitude_s6 <= '0;
     end else begin
-      valid_s6          <= valid_s5;
-      last_s6           <= last_s5;
       tag_s6            <= tag_s5;
       sum_magnitude_s6  <= 24'(({1'b0, sum_re_sq_s5} + {1'b0, sum_im_sq_s5}) >> 2);
       diff_magnitude_s6 <= 24'(({1'b0, diff_re_sq_s5} + {1'b0, diff_im_sq_s5}) >> 2);
     end
   end
 
-  // Larger magnitude and its hypothesis
-  logic        valid_s7;
-  logic        last_s7;
+  // Larger magnitude and its hypothesis. This stage stays on the fold clock, so
+  // that the sorter's insert path starts no later than the peak list's clock.
   logic [11:0] tag_s7;
   logic [23:0] magnitude_s7;
   logic        hypothesis_s7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_s7      <= 1'b0;
-      last_s7       <= 1'b0;
       tag_s7        <= '0;
       magnitude_s7  <= '0;
       hypothesis_s7 <= 1'b0;
     end else begin
-      valid_s7 <= valid_s6;
-      last_s7  <= last_s6;
-      tag_s7   <= tag_s6;
+      tag_s7 <= tag_s6;
       if (sum_magnitude_s6 >= diff_magnitude_s6) begin
         magnitude_s7  <= sum_magnitude_s6;
         hypothesis_s7 <= 1'b0;
