@@ -2,7 +2,7 @@
 # (clock gates and SRAMs), and passed only on a last line of BENCH PASS or 'N passed, 0 failed'
 
 UNIT ?= build/unit
-UNIT_BENCHES := acq_fft acq_code_mult acq_sram acq_report_out
+UNIT_BENCHES := acq_fft acq_fft_delay acq_code_mult acq_sram acq_report_out
 UNIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 UNIT_MODELS := $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v \
@@ -31,3 +31,39 @@ $(UNIT_BENCHES:%=unit-%): unit-%:
 	@grep -v '^- ' $(UNIT)/$*/run.log | grep -v '^ *$$' | tail -3
 	@grep -v '^- ' $(UNIT)/$*/run.log | grep -v '^ *$$' | tail -1 | grep -Eq '^(BENCH PASS|[0-9]+ passed, 0 failed)$$' \
 	  || { echo "unit-$*: the bench did not pass"; false; }
+
+# Equivalence proof of the ring delays against shift registers (SBY, smtbmc z3)
+FORMAL ?= build/formal
+FORMAL_DIR := $(abspath $(FORMAL))
+FORMAL_TASKS := depth4 depth8 depth32 depth4_scan depth8_scan depth32_scan
+
+.PHONY: formal formal-selftest
+
+formal:
+	@rm -rf $(FORMAL_DIR)/acq_fft_delay_*
+	@mkdir -p $(FORMAL_DIR)
+	cd tb/formal && timeout 900 sby -f -j 4 --prefix $(FORMAL_DIR)/acq_fft_delay acq_fft_delay.sby $(FORMAL_TASKS) \
+	  > $(FORMAL_DIR)/acq_fft_delay.log 2>&1 || true
+	@grep -E '\] (DONE|summary: Elapsed clock)' $(FORMAL_DIR)/acq_fft_delay.log
+	@for task in $(FORMAL_TASKS); do \
+	  grep -q '^PASS' $(FORMAL_DIR)/acq_fft_delay_$$task/status 2>/dev/null \
+	    || { echo "formal: task $$task did not pass"; exit 1; }; \
+	done; echo "formal: $(words $(FORMAL_TASKS)) tasks passed"
+
+# The same proof on a copy whose pointer wraps one entry late must fail.
+formal-selftest:
+	@rm -rf $(FORMAL_DIR)/selftest
+	@mkdir -p $(FORMAL_DIR)/selftest/rtl $(FORMAL_DIR)/selftest/tb
+	cp -r tb/formal $(FORMAL_DIR)/selftest/tb/
+	cp rtl/acq_clock_gate.sv $(FORMAL_DIR)/selftest/rtl/
+	sed "s/pointer_q == PointerBits'(Entries - 1))/pointer_q == PointerBits'(Entries))/" rtl/acq_fft_delay.sv \
+	  > $(FORMAL_DIR)/selftest/rtl/acq_fft_delay.sv
+	@! cmp -s rtl/acq_fft_delay.sv $(FORMAL_DIR)/selftest/rtl/acq_fft_delay.sv \
+	  || { echo "formal-selftest: the pointer wrap was not found in rtl/acq_fft_delay.sv"; false; }
+	cd $(FORMAL_DIR)/selftest/tb/formal && timeout 900 sby -f -j 4 --prefix $(FORMAL_DIR)/selftest/acq_fft_delay acq_fft_delay.sby \
+	  depth4 depth8 > $(FORMAL_DIR)/selftest/acq_fft_delay.log 2>&1 || true
+	@grep -E '\] (DONE|.*Assert failed)' $(FORMAL_DIR)/selftest/acq_fft_delay.log
+	@for task in depth4 depth8; do \
+	  grep -q '^FAIL' $(FORMAL_DIR)/selftest/acq_fft_delay_$$task/status 2>/dev/null \
+	    || { echo "formal-selftest: task $$task did not fail on the mutant"; exit 1; }; \
+	done; echo "formal-selftest: the proof failed on the mutant, as it must"

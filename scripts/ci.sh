@@ -26,8 +26,10 @@ step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null 
 # Function: bench on the RTL, coverage and mutants
 step function signoff run signoff/pagosa_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Unit benches
+# Unit benches and the ring delays' proof, which must also fail on a mutant
 step unit make unit UNIT=build/ci/unit
+step formal make formal FORMAL=build/ci/formal
+step formal_selftest make formal-selftest FORMAL=build/ci/formal
 
 # Flow through global placement and scan stitching, then its checks
 step flow make gplace
