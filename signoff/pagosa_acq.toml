@@ -58,7 +58,7 @@ reason = "register reset port, asserted asynchronously, sampled by two-flop sync
 # Report beat fields that the interface specification fixes at zero
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tdata[38]", "m_axis_tdata[39]", "m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+names = ["m_axis_tdata[38]", "m_axis_tdata[39]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "reserved report-beat bits and rank bits above the depth of 8 are zero by the interface specification; AXI4-Lite answers only OKAY (00) or SLVERR (10), so bit 0 of each response is zero"
 
 # Byte offset within a word

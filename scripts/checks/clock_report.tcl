@@ -57,14 +57,32 @@ set misses 0
 # Starting utilization: the floorplan checkpoint holds the scanned netlist with its ties
 # and without repair, and the flow sized the core on it. The core is rounded up to whole
 # sites and rows, so the figure lies a little under the target, and the band allows for it.
+# Once the outline is frozen, a later netlist starts at whatever it fills of the frozen
+# core, so the core must then be the frozen one and the utilization is only reported.
 read_db [existing [required CHECK_FLOORPLAN_ODB]]
-set start [utilization [ord::get_db_block]]
-set low [expr {100 * $core_utilization - 2.0}]
-set high [expr {100 * $core_utilization + 0.1}]
-set rows [list [list "starting, 2_floorplan" [format %.1f%% $start] [format "%.1f%% to %.1f%%" $low $high]]]
-if {$start < $low || $start > $high} {
-  lset rows end end "[lindex $rows end end] MISS"
-  incr misses
+set block [ord::get_db_block]
+set start [utilization $block]
+if {[llength $frozen_core]} {
+  set core [$block getCoreArea]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set width [expr {[$core dx] / $microns}]
+  set height [expr {[$core dy] / $microns}]
+  lassign $frozen_core frozen_width frozen_height
+  set rows [list [list "core, 2_floorplan" [format "%.2f x %.2f um" $width $height] \
+    [format "frozen %.2f x %.2f um" $frozen_width $frozen_height]]]
+  if {abs($width - $frozen_width) > 0.005 || abs($height - $frozen_height) > 0.005} {
+    lset rows end end "[lindex $rows end end] MISS"
+    incr misses
+  }
+  lappend rows [list "starting, 2_floorplan" [format %.1f%% $start] "none, core frozen"]
+} else {
+  set low [expr {100 * $core_utilization - 2.0}]
+  set high [expr {100 * $core_utilization + 0.1}]
+  set rows [list [list "starting, 2_floorplan" [format %.1f%% $start] [format "%.1f%% to %.1f%%" $low $high]]]
+  if {$start < $low || $start > $high} {
+    lset rows end end "[lindex $rows end end] MISS"
+    incr misses
+  }
 }
 
 set work [required CHECK_OUT]/clock_report

@@ -1,4 +1,4 @@
-# Floorplan copy with its core a tenth lower, so the starting utilization rises
+# Floorplan copy with its core a tenth lower, so that it is not the frozen core and the starting utilization rises
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
