@@ -70,8 +70,14 @@ check utilization {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
   }
   set utilization [expr {$area / ($core_width * $core_height)}]
-  result utilization [expr {$utilization <= $core_utilization + 0.001 && $utilization >= $core_utilization - 0.02}] \
-    "[format %.2f [expr {100 * $utilization}]]% at the floorplan, target [format %.1f [expr {100 * $core_utilization}]]%"
+  set figure "[format %.2f [expr {100 * $utilization}]]% at the floorplan"
+  if {[llength $frozen_core]} {
+    # The outline check holds the frozen core, and a later netlist fills it as it does.
+    result utilization 1 "$figure, on the frozen core, reported only"
+  } else {
+    result utilization [expr {$utilization <= $core_utilization + 0.001 && $utilization >= $core_utilization - 0.02}] \
+      "$figure, target [format %.1f [expr {100 * $core_utilization}]]%"
+  }
 }
 
 # Macros: one instance for each plan entry, on its edge, in its orientation, on the grid
