@@ -179,3 +179,30 @@ The power plan (specification, sections The transform, Memories and Clock gating
      - The SRAM unit bench (both forms of the two-port 256-word wrapper).
 
 The review worked these cases through and found them sound. A ring of D words gives the input of D cycles before from every reset (counted edge by edge for D = 4), and it reads and overwrites an entry at one edge. The rings are pure delays cleared by the core reset, so a reset in the middle of a transform needs no alignment with the stage counters or the forward/inverse select, and while the datapath gate is closed the pointer stops with the rest of the FFT. A gate's clock pin comes before the registers that launch its enable, by the gate and a buffer, so enable setup has over 7 ns and hold gains the same. Scan shift opens every gate, the cascade included. No change adds a cycle to the 27 of the 28-cycle budget. The ring gates sit under the datapath gate and leave idle power alone. The DOUT register gated to the edge after a read holds what the release 1.2 register held in every cycle that a consumer reads, since the macro model changes DOUT only on a read. Slow- and fast-corner timing of the new logic, and the area and IR drop of the added cells, were left to the runs.
+
+Findings on the fold stage gates
+--------------------------------
+
+The fold stage gates were added to the plan after the first three power changes had been measured, and were reviewed before their RTL with the specification, the interface specification and the cause table of run r15 to hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - With a gate on the last fold stage, the candidate that the sorter compares with every list entry and shifts in one cycle launches from that gate's own tree, one gate and one or two buffers later than the peak list's clock, and the insert path loses that delay in setup. Unmeasured, since no slack of the new netlist existed.
+     - medium
+     - The last stage stays on the fold clock, which gives up about 0.1 mW.
+     - The stage-slack table of run r18 (``u_sorter`` stage positive).
+   * - F2
+     - The plan's first wording, "loads at an edge where the valid flag takes 1", can be read as a rising-edge detect. In IB(0), 256 valid words arrive back to back, so stage 1 would load position 0 only, and the sorter would take 256 copies of lag 0.
+     - low
+     - The specification gives each stage's enable as the next value of its valid flag (the previous stage's flag, or the FFT's valid output in half B for stage 1).
+     - The bench's 12 runs, which check every beat against the model. Each of the 32 reports of ``workload`` holds 5 to 8 different lags, where that reading would give lag 0 only.
+
+The review worked these cases through and found them sound. The sorter inserts only valid candidates, so words held in IA frames are never inserted, and the last flag stays on the fold clock, so the last candidate of a user and the list copy after it are unchanged. A synchronized reset opens every stage gate, which clears each stage in the first cycle of reset and again at its release. At every edge where a valid word enters a stage, the gate's latch has already passed an enable of 1, also at the first edge after the fold gate reopens. Back-to-back IB words load each stage at 256 consecutive edges, and nothing loads between the last IB of a user and the next user's forward frames. Scan shift opens every stage gate. No register or multiplexer is added, so the 28-cycle budget keeps its 27 cycles. The review did not read the RTL, so it did not check that the plane's write data, address and read address come from the FFT's outputs rather than from stage 1; they do (``rtl/acq_fold.sv``, instance ``u_plane``). Its saving estimate of 1.8 to 2.1 mW was not reached: the placed run measured 0.73 mW, because the stage gates' trees raised the clock network's power (``runs/r16-power-changes.rst``).

@@ -1,12 +1,63 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run comes from run r10, the run of the flow that closed timing at its cause, which the release run r11 repeated exactly from a clean clone of release 1.1, and stands in a table whose caption names the run and the report, so that a later run only replaces the tables. Release 1.2 changed a few of them, and the next section lists those changes.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run stands in a table whose caption names the run and the report, so that a later run only replaces the tables. Most come from run r10, the run of the flow that closed timing at its cause, which the release run r11 repeated exactly from a clean clone of release 1.1. Releases 1.2 and 2.0 changed some of them, and the next sections list those changes.
 
 Views
 -----
 
 ``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode (``func`` and ``shift``), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the block's power on the workload from 56.3 to 47.6 mW and changes nothing that the chip sees at the ports, cycle for cycle. It is a new build from RTL on the frozen outline, with the same die, pins, macro placements and supply straps, so its LEF is equal to release 1.2's. The FFT's delay lines of 32 to 4 words became clock-gated rings, the SRAM pin registers and five other register groups got clock gates of their own, and the clock tree was built again for the 79 new gates (run r18).
+
+.. list-table:: Views to take again for release 2.0 (run r18)
+   :header-rows: 1
+
+   * - View
+     - Release 2.0
+   * - GDS, netlist, SPEF
+     - New placement, tree and routing. Take all three again.
+   * - Liberty
+     - Take both corners again. The insertion delays changed (section Clocks) and with them every port arc, by up to 0.44 ns at the slow corner (table below).
+   * - SDC
+     - The same budgets and exceptions, counted from a new reference register. Take it with the new netlist.
+   * - LEF
+     - Unchanged. The view check ``view-lef-frozen`` requires it equal to release 1.2's (``frozen/pagosa_acq-1.2.lef``), statement for statement.
+
+.. list-table:: Worst port arcs in ns that changed by more than 0.1 ns (``scripts/runs/liberty_ports.py`` on the views of r14 and r18)
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - Release 1.2
+     - Release 2.0
+   * - ``m_axis_tready``
+     - setup, slow and fast
+     - 0.36, 0.02
+     - 0.64, 0.17
+   * - ``s_axil_*`` inputs
+     - setup, slow and fast
+     - 0.81, 0.29
+     - 0.37, 0.07
+   * - ``s_axis_*``
+     - setup, slow
+     - 0.81
+     - 0.60
+   * - ``m_axis_*``
+     - clock to output, slow
+     - 2.89 to 3.13
+     - 3.16 to 3.56
+   * - ``s_axil_*`` outputs
+     - clock to output, slow
+     - 2.55 to 2.84
+     - 2.80 to 3.34
+   * - ``scan_out[10:0]``
+     - clock to output, slow
+     - 3.14 to 3.99
+     - 3.13 to 4.38
 
 Release 1.2
 -----------
@@ -119,7 +170,7 @@ Clocks
 
 The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate, and the chip applies its own 5% early and late derate to them.
 
-.. list-table:: Clock insertion delay in ns (run r10, clock report of the project's own checks)
+.. list-table:: Clock insertion delay in ns (release 2.0, run r18, clock report of the project's own checks)
    :header-rows: 1
 
    * - Clock
@@ -132,45 +183,47 @@ The table gives the insertion delay from each clock pin to the macro's registers
    * - ``clk``
      - slow
      - registers
-     - 4,257
-     - 2.341
-     - 2.576
-     - 2.724
+     - 4,350
+     - 2.213
+     - 2.804
+     - 3.433
    * - ``clk``
      - slow
      - SRAM
      - 11
-     - 1.226
-     - 1.445
-     - 1.593
+     - 1.410
+     - 1.564
+     - 1.777
    * - ``clk``
      - fast
      - registers
-     - 4,257
-     - 0.996
-     - 1.105
-     - 1.172
+     - 4,350
+     - 0.946
+     - 1.203
+     - 1.472
    * - ``clk``
      - fast
      - SRAM
      - 11
-     - 0.533
-     - 0.629
-     - 0.696
+     - 0.608
+     - 0.684
+     - 0.782
    * - ``s_axil_aclk``
      - slow
      - registers
      - 94
-     - 2.121
-     - 2.140
-     - 2.163
+     - 2.251
+     - 2.481
+     - 2.524
    * - ``s_axil_aclk``
      - fast
      - registers
      - 94
-     - 0.911
-     - 0.937
-     - 0.947
+     - 0.946
+     - 1.070
+     - 1.095
+
+From release 2.0 the registers of the FFT's ring delays hang on gates behind the datapath gate, one gate and one or two buffers later than the rest of the tree, so the latest register arrival is 0.6 ns above the mean at the slow corner, where release 1.1 had 0.15 ns.
 
 The insertion delays of ``s_axil_aclk`` leave out its window: the chip adds 0 to 1.0 ns ahead of the pin.
 
@@ -316,28 +369,37 @@ Power
 
 Power was computed on the bench's sustained ``workload`` run, one user every 4,608 cycles, in the functional mode at the typical corner (1.20 V, 25 °C). Its activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload in mW (run r10, sign-off check power)
+.. list-table:: Power on the workload in mW (sign-off check power; release 1.2 in run r14, release 2.0 in run r18)
    :header-rows: 1
 
    * - Group
-     - Power
+     - Release 1.2
+     - Release 2.0
    * - clock network
-     - 12.66
+     - 12.67
+     - 11.46
    * - registers
-     - 22.70
+     - 22.73
+     - 15.07
    * - combinational logic
      - 9.90
+     - 10.23
    * - SRAM macros
      - 10.97
+     - 10.86
    * - total
-     - 56.22
+     - 56.27
+     - 47.62
    * - of which leakage
      - 0.01
+     - 0.01
+
+The power budget is 48 mW on this workload. Most of the saving is in the FFT's delay lines of 32 to 4 words, which became clock-gated rings, and in the SRAM pin registers, which are now clocked only with an access (specification, section Clock gating). The block's power by unit is in ``runs/r18-release.rst``.
 
 What sign-off leaves unchecked
 ------------------------------
 
-Run r10 passed every sign-off check and the project's own checks, but these were not checked and are left to the chip:
+Release 2.0 (run r18) passed every sign-off check and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;

@@ -23,16 +23,39 @@ Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is
      - r14
      - batch number in report bits 47:42, as an ECO on release 1.1's database
    * - 2.0
-     - in progress
-     -
-     - power recovery, batch field in the base RTL
+     - 7fe1946
+     - r18
+     - power from 56.3 to 47.6 mW on the workload, batch field in the base RTL
 
 Release 1.2 is still rebuilt from its commit with ``make release``, and run r14 was its sign-off. Its build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
 
 Release 2.0
 -----------
 
-Release 2.0 is in progress, and its figures will be added when it is signed off.
+Release 2.0 is commit 7fe1946. It brings the power on the workload from 56.3 mW (release 1.2, run r14) to 47.6 mW, under the budget of 48 mW, and changes nothing at the ports, in the register map or in the cycle of any beat. The outline, pins, macro placements and supply straps are those of release 1.2, so the LEF is the same file. From a clean clone of it, ``make release`` built the block to GDS, signed it off with every own check, and built and checked the views (run r18, ``runs/r18-release.rst``).
+
+The base RTL now carries the batch field of release 1.2, so the ECO stage, its patch and its sign-off configuration left the tree, and the locked bench and cases are release 1.2's. The power was taken at its causes, which a power table by unit and group of release 1.2 showed (run r15). Each change was measured on a placed database before the next one (run r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Placed estimate (mW)
+   * - none, batch field in the base
+     - 56.81
+   * - FFT delays of 32 to 4 words as flop rings with a clock gate for each entry
+     - 50.68
+   * - SRAM address, data and DOUT pin registers, length counters and host read word on clock gates
+     - 49.04
+   * - ring read as an AND-OR of the one-hot select
+     - 48.47
+   * - fold stages s1 to s6 clocked only behind a valid word
+     - 47.74
+
+The clock tree step builds a tree of its own below every gate that stands behind another gate, and the clock report and the floorplan check hold a frozen core to its size, reporting the starting utilization (56.7%) instead of sizing the core from it. The plan's changes were reviewed before their RTL (``doc/design_review.rst``, findings P1 to P3 and F1 to F2). The ring delays have a unit bench and an equivalence proof against shift registers (``make unit``, ``make formal``), both in CI.
+
+Against release 1.2 the setup slack fell from +0.728 to +0.454 ns, hold from +0.060 to +0.056 ns, and the clock-pin slew rose from 44 to 87 ps at the typical corner, within 150 ps. The cell area grew by 9%, from 649,533 to 709,187 µm², mostly for the rings' read logic and the gates' trees.
+
 
 Release 1.2
 -----------

@@ -223,7 +223,7 @@ Every flop is a scan flop. There are twelve chains, eleven on ``clk`` and one on
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle at 56% starting utilization. Starting utilization counts the scanned netlist after tie insertion and before any repair, plus the macros, over the core. The frozen netlist has 568,330 µm² of standard cells after scan replacement and 702,762 µm² of macros, so the core needs 1,271,092 / 0.56 = 2,269,807 µm², which is 1,845 × 1,230 µm at 1.5:1. Rounded to the rows and sites and with the core 4.8 µm and 3.78 µm inside the die, the die is 1,860.00 × 1,239.84 µm and the core 1,850.40 × 1,232.28 µm, at 55.7%. The outline is fixed from RTL freeze on and never grows.
+The outline is a 1.5:1 rectangle at 56% starting utilization. Starting utilization counts the scanned netlist after tie insertion and before any repair, plus the macros, over the core. The frozen netlist has 568,330 µm² of standard cells after scan replacement and 702,762 µm² of macros, so the core needs 1,271,092 / 0.56 = 2,269,807 µm², which is 1,845 × 1,230 µm at 1.5:1. Rounded to the rows and sites and with the core 4.8 µm and 3.78 µm inside the die, the die is 1,860.00 × 1,239.84 µm and the core 1,850.40 × 1,232.28 µm, at 55.7%. The outline is fixed from RTL freeze on and never grows. Release 2.0 keeps it, and its netlist, with the clock gates and ring read logic of the power changes, fills 56.7% of the same core at the start.
 
 The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the west edge (R90, pins east) beside the stream pins. The two delay lines ``u_dl128`` and ``u_dl64`` lie along the south edge (MX, pins north) under FFT stages 1 and 2, with the clock and reset pins between them. ``u_code0``, ``u_sbuf`` and ``u_code1`` lie along the north edge (R0, pins south), where the code multiply reads them, and ``u_plane`` stands on the east edge (R270, pins west) beside the fold, the sorter and the report pins. The AXI4-Lite pins are on the north edge beside ``u_code1``, and the scan and test pins at the south-west corner. Every macro keeps a 40 µm halo, and soft blockages close the channel mouths between macros, since the placer otherwise packs logic there and global routing overflows. The logic region between the macro rows is about 1,450 × 810 µm. The floorplan script places every macro and pin by query and by rule from the outline, so a changed outline moves them.
 

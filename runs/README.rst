@@ -146,3 +146,43 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 648,984 and 649,533
      - r14-release.rst
+   * - r15
+     - release 1.2's database of r14, sign-off's power check alone
+     - power on the workload, split by unit and group: 56.27 mW
+     -
+     -
+     -
+     -
+     -
+     - 649,533
+     - r15-power-cause.rst
+   * - r16
+     - RTL of 828409a (the base with the batch field), then the working checkout with each power change in turn, committed as 2f93ac5 (changes 1 to 3) and d074ab8 (change 4)
+     - clock tree and placed power estimate for each step, 56.81 to 47.74 mW; change 1 alone also to GDS with sign-off's power, slack, clocks and electrical checks (50.41 mW, +0.132 ns)
+     - +0.132 (change 1)
+     - 0
+     - +0.050 (change 1)
+     - 0
+     -
+     - 588,882 (synthesis, change 1)
+     - r16-power-changes.rst
+   * - r17
+     - working checkout at 6e67fdf (RTL of d074ab8, all four power changes)
+     - GDS, full sign-off and own checks: structure, goals and record failed on the configuration, the clock report on the starting utilization
+     - +0.454
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 709,187
+     - r17-signoff.rst
+   * - r18
+     - clean clone of commit 7fe1946 (release 2.0)
+     - GDS, full sign-off, own checks, views and view checks: SIGNOFF PASS with the power goal (47.62 mW), LEF equal to release 1.2's; DEF byte for byte r17's
+     - +0.454
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 709,187
+     - r18-release.rst

@@ -3,7 +3,7 @@ Run r16: the power changes, one at a time
 
 Each change of release 2.0 was built through the clock tree (``make cts``) and its power estimated with ``make power-placed`` before the next change went in. That target runs the sign-off command's power check on the placed database, which simulates the workload on that netlist and then stops at extraction, since the database has no wires. Its activity is then read by ``scripts/runs/power_dump.tcl`` with wires estimated from placement, and ``scripts/runs/power_breakdown.py`` splits the result as in run r15. On release 1.2's routed database the estimate read 56.88 mW against sign-off's 56.27, and on change 1's routed database 50.68 against 50.41 (sign-off's power check on that database, below), so the placed figures run 0.3 to 0.6 mW high.
 
-Every build passed the locked bench (12 runs, ``--only design,bench``) before it was placed.
+The RTL of changes 1, 2 and 4 passed the locked bench (12 runs, ``signoff run --only design,bench``) before it was placed. Change 3 was placed after the FFT's unit bench alone, and passed the locked bench together with change 4.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Every build passed the locked bench (12 runs, ``--only design,bench``) before it
      - 47.74
      - 0.73
 
-The expected savings are the review's (``doc/design_review.rst``, findings P2 and F1), recomputed from the cause table before each change was written.
+The expected savings are those of the two reviews (``doc/design_review.rst``), recomputed from the cause table before the RTL was written: the power plan's review for changes 1 to 3 (finding P2 and its table) and the fold review for change 4.
 
 Change 1
 --------
@@ -81,3 +81,11 @@ Change 4
 --------
 
 The fold fell from 4.28 to 2.90 mW, but the six stage gates behind the fold gate brought trees of their own, and the clock network as a whole rose from 10.95 to 11.61 mW, so the block gained 0.73 mW, where the review had expected 1.8 to 2.1. The review's finding F1 kept the last stage on the fold clock, so that the sorter's insert path starts no later than before.
+
+Tried and dropped
+-----------------
+
+* Trees only below the listed branch heads for the ring gates, as the tree step built them first: 201 ps of clock-pin slew, replaced by a tree for every gate behind a gate (change 1 above).
+* Gates on the pin registers of the delay-line macros ``u_dl128`` and ``u_dl64``: dropped before the RTL (finding P3), since both macros are accessed in every datapath cycle.
+* A gate on the fold's last stage: dropped before the RTL (finding F1), to keep the sorter's insert path on the fold clock.
+* The scan order of the ring entries, which the review put at up to 1.3 mW (an entry's scan input driven by a busy flop), was not tried. The chains are still stitched by place.
