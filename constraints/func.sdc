@@ -1,7 +1,23 @@
 # Pagosa-ACQ functional mode
 
+# Speed grade
+# The core period is 8.333 ns (120 MHz) unless the Tcl or environment variable
+# CLK_PERIOD_NS gives another: the 135 MHz grade sets 7.407. The divided clock, the
+# reset bounds and the budgets given as 40% of a period follow it; the stream and
+# register budgets are the neighbours' own delays in ns and do not.
+if {[info exists ::CLK_PERIOD_NS]} {
+  set clk_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+} else {
+  set clk_period 8.333
+}
+set aclk_period [expr {2.0 * $clk_period}]
+# 40% of a period, rounded up to the picosecond
+proc forty_percent {period} { return [expr {ceil(400.0 * $period - 1e-6) / 1000.0}] }
+
 # Clocks
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # s_axil_aclk is clk divided by two in the chip's clock unit. Its period is exactly twice
 # clk's, so the edges line up, and it reaches the pins 0 to 1.0 ns after its clk edge.
@@ -12,7 +28,7 @@ create_clock -name clk -period 8.333 [get_ports clk]
 # would. An early and a late source latency instead would give every path from
 # s_axil_aclk to s_axil_aclk the whole 1.0 ns as skew, the AXI4-Lite port paths among
 # them, since the timer removes common pessimism only inside the tree.
-create_clock -name s_axil_aclk -period 16.666 [get_ports s_axil_aclk]
+create_clock -name s_axil_aclk -period $aclk_period [get_ports s_axil_aclk]
 set_clock_latency -source 0.5 [get_clocks s_axil_aclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -57,15 +73,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 set_output_delay {*}$outside -max 4.2 $report_outputs
 set_output_delay {*}$outside -min 0.0 $report_outputs
 
-# Test and reset pins (clk), 40% of the period
+# Test and reset pins (clk), 40% of the period (3.334 ns at 120 MHz, 2.963 ns at 135 MHz)
 # scan_in[11] and scan_out[11] belong to the s_axil_aclk chain.
 set core_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$outside -max 3.333 $core_inputs
+set_input_delay {*}$outside -max [forty_percent $clk_period] $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
-set_output_delay {*}$outside -max 3.333 $core_outputs
+set_output_delay {*}$outside -max [forty_percent $clk_period] $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # Register interface (s_axil_aclk)
@@ -80,15 +96,15 @@ set_output_delay {*}$outside -max 7.5 $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
 # Scan chain on s_axil_aclk, 40% of the period
-set_input_delay {*}$outside -max 6.666 [get_ports {scan_in[11]}]
+set_input_delay {*}$outside -max [forty_percent $aclk_period] [get_ports {scan_in[11]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay {*}$outside -max 6.666 [get_ports {scan_out[11]}]
+set_output_delay {*}$outside -max [forty_percent $aclk_period] [get_ports {scan_out[11]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[11]}]
 
 # Resets
 # rst_n and s_axil_aresetn are asserted asynchronously and released through two-flop
 # synchronizers in each domain. Their paths are bounded to one period of the reset's own
 # clock, input delay included, instead of getting a clocked check, and have no hold check.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 16.666 -from [get_ports s_axil_aresetn]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $aclk_period -from [get_ports s_axil_aresetn]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
