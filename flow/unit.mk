@@ -2,14 +2,16 @@
 # (clock gates and SRAMs), and passed only on a last line of BENCH PASS or 'N passed, 0 failed'
 
 UNIT ?= build/unit
-UNIT_BENCHES := acq_fft acq_fft_delay acq_code_mult acq_sram acq_report_out
+UNIT_BENCHES := acq_fft acq_fft_delay acq_code_mult acq_sram acq_report_out pagosa_acq_bank_reset
 UNIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 UNIT_MODELS := $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v \
   $(UNIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(UNIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach size,2P_512x32 2P_256x32 1P_512x32 1P_256x32,$(UNIT_SRAMS)/RM_IHPSG13_$(size)_c2_bm_bist.v)
 UNIT_RTL := $(filter-out rtl/pagosa_acq.sv,$(RTL_FILES))
+UNIT_RTL_pagosa_acq_bank_reset := $(RTL_FILES)
 UNIT_PLUSARGS_acq_fft := +vectors=tests/cases/fft_unit
+UNIT_PLUSARGS_pagosa_acq_bank_reset := +verilator+rand+reset+2 +verilator+seed+2
 
 .PHONY: unit $(UNIT_BENCHES:%=unit-%)
 
@@ -25,21 +27,21 @@ $(UNIT_BENCHES:%=unit-%): unit-%:
 	@rm -rf $(UNIT)/$*
 	@mkdir -p $(UNIT)/$*
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 --top-module $*_tb \
-	  --Mdir $(UNIT)/$* -o bench $(UNIT_RTL) tb/unit/$*_tb.sv $(UNIT_MODELS) > $(UNIT)/$*/build.log 2>&1 \
+	  --Mdir $(UNIT)/$* -o bench $(or $(UNIT_RTL_$*),$(UNIT_RTL)) tb/unit/$*_tb.sv $(UNIT_MODELS) > $(UNIT)/$*/build.log 2>&1 \
 	  || { tail -20 $(UNIT)/$*/build.log; false; }
 	$(UNIT)/$*/bench $(UNIT_PLUSARGS_$*) > $(UNIT)/$*/run.log 2>&1 || true
 	@grep -v '^- ' $(UNIT)/$*/run.log | grep -v '^ *$$' | tail -3
 	@grep -v '^- ' $(UNIT)/$*/run.log | grep -v '^ *$$' | tail -1 | grep -Eq '^(BENCH PASS|[0-9]+ passed, 0 failed)$$' \
 	  || { echo "unit-$*: the bench did not pass"; false; }
 
-# Equivalence proof of the ring delays against shift registers (SBY, smtbmc z3)
+# Equivalence proofs (SBY): the ring delays against shift registers, and the mutant survivors below
 FORMAL ?= build/formal
 FORMAL_DIR := $(abspath $(FORMAL))
 FORMAL_TASKS := depth4 depth8 depth32 depth4_scan depth8_scan depth32_scan
 
-.PHONY: formal formal-selftest
+.PHONY: formal formal-selftest formal-survivors formal-survivors-selftest
 
-formal:
+formal: formal-survivors
 	@rm -rf $(FORMAL_DIR)/acq_fft_delay_*
 	@mkdir -p $(FORMAL_DIR)
 	cd tb/formal && timeout 900 sby -f -j 4 --prefix $(FORMAL_DIR)/acq_fft_delay acq_fft_delay.sby $(FORMAL_TASKS) \
@@ -51,7 +53,7 @@ formal:
 	done; echo "formal: $(words $(FORMAL_TASKS)) tasks passed"
 
 # The same proof on a copy whose pointer wraps one entry late must fail.
-formal-selftest:
+formal-selftest: formal-survivors-selftest
 	@rm -rf $(FORMAL_DIR)/selftest
 	@mkdir -p $(FORMAL_DIR)/selftest/rtl $(FORMAL_DIR)/selftest/tb
 	cp -r tb/formal $(FORMAL_DIR)/selftest/tb/
@@ -67,3 +69,42 @@ formal-selftest:
 	  grep -q '^FAIL' $(FORMAL_DIR)/selftest/acq_fft_delay_$$task/status 2>/dev/null \
 	    || { echo "formal-selftest: task $$task did not fail on the mutant"; exit 1; }; \
 	done; echo "formal-selftest: the proof failed on the mutant, as it must"
+
+# Mutants of the sign-off draw that no output shows, each proved against the RTL
+# in a miter of two copies (SBY). A folder holds tb/formal and the unit, with
+# the unit's copy changed by tb/formal/CHANGE.sed.
+define changed_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)/rtl $(1)/tb
+	@cp -r tb/formal $(1)/tb/
+	@cp rtl/acq_pkg.sv rtl/acq_clock_gate.sv rtl/$(2).sv $(1)/rtl/
+	sed -e 's/^module $(2)\b/module $(2)_changed/' -f tb/formal/$(3).sed rtl/$(2).sv > $(1)/rtl/$(2)_changed.sv
+	@if sed 's/^module $(2)_changed\b/module $(2)/' $(1)/rtl/$(2)_changed.sv | cmp -s - rtl/$(2).sv; then \
+	  echo "$(3).sed found nothing to change in rtl/$(2).sv"; false; fi
+endef
+
+# Runs task $(3) of tb/formal/$(2).sby in folder $(1), which must end in $(4)
+define survivor_proof
+	cd $(1)/tb/formal && timeout 900 sby -f -j 4 $(2).sby $(3) > ../../$(2)_$(3).log 2>&1 || true
+	@grep -E '\] (DONE|summary: Elapsed clock|.*Assert failed)' $(1)/$(2)_$(3).log
+	@grep -q '^$(4)' $(1)/tb/formal/$(2)_$(3)/status 2>/dev/null \
+	  || { echo "formal: $(2) $(3) on $(notdir $(1)) did not end in $(4)"; false; }
+endef
+
+formal-survivors:
+	$(call changed_copy,$(FORMAL_DIR)/sequencer,acq_sequencer,acq_sequencer_survivor)
+	$(call survivor_proof,$(FORMAL_DIR)/sequencer,acq_sequencer,prove,PASS)
+	$(call changed_copy,$(FORMAL_DIR)/report_out,acq_report_out,acq_report_out_survivor)
+	$(call survivor_proof,$(FORMAL_DIR)/report_out,acq_report_out,valid,PASS)
+	@echo "formal: both survivors change no output that the interface defines"
+
+# A nearby change that does reach an output must fail each proof, and the
+# report survivor must fail once m_axis_tdata is compared while m_axis_tvalid is low.
+formal-survivors-selftest:
+	$(call changed_copy,$(FORMAL_DIR)/selftest_sequencer,acq_sequencer,acq_sequencer_selftest)
+	$(call survivor_proof,$(FORMAL_DIR)/selftest_sequencer,acq_sequencer,outputs,FAIL)
+	$(call changed_copy,$(FORMAL_DIR)/selftest_report_out,acq_report_out,acq_report_out_selftest)
+	$(call survivor_proof,$(FORMAL_DIR)/selftest_report_out,acq_report_out,valid,FAIL)
+	$(call changed_copy,$(FORMAL_DIR)/selftest_report_idle,acq_report_out,acq_report_out_survivor)
+	$(call survivor_proof,$(FORMAL_DIR)/selftest_report_idle,acq_report_out,every_cycle,FAIL)
+	@echo "formal-survivors-selftest: every proof failed on its bad copy, as it must"
