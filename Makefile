@@ -226,20 +226,36 @@ check-floorplan-bad: $(PLACED_DB)
 ci:
 	scripts/ci.sh
 
-# Sign-off: every stage to GDS, the signoff command and the project's own checks
+# Sign-off: every stage to GDS once, then the signoff command with each speed grade's
+# configuration on that database, and the project's own checks at both grades
+GRADE_NAMES := $(DESIGN) $(DESIGN)-135
+GRADE_PERIODS := 8.333 7.407
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-# The own checks run whatever the command's verdict, and either failing fails the target.
+SIGNOFF_OUT_135 ?= build/signoff/$(DESIGN)-135
+# The two runs go side by side on 7 of the 15 cores each. Their longest check is DRC,
+# whose longest deck takes one core for about 15 minutes, so the cores that each run
+# gives up cost it little, while one run after the other would double the time.
+SIGNOFF_CORES ?= 7
+# The own checks run whatever the command's verdicts, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 signoff: $(B)/6_final.gds
+	@echo "== signoff run, $(GRADE_NAMES) side by side, logs in $(LOGS)"
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	trap 'kill $$run_120 $$run_135 2> /dev/null; exit 130' INT TERM; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	  > $(LOGS)/signoff.log 2>&1 & run_120=$$!; \
+	signoff run signoff/$(DESIGN)-135.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_135) \
+	  > $(LOGS)/signoff-135.log 2>&1 & run_135=$$!; \
+	wait $$run_120 || status=1; \
+	wait $$run_135 || status=1; \
+	cat $(LOGS)/signoff.log $(LOGS)/signoff-135.log; \
+	$(MAKE) --no-print-directory own-checks CHECKS_SIGNOFF=$(SIGNOFF_OUT) CHECKS_SIGNOFF_135=$(SIGNOFF_OUT_135) || status=1; \
 	exit $$status
 
 include flow/signoff_checks.mk
 include flow/unit.mk
 
-# Release: sign-off, then the hand-off views and their checks
+# Release: sign-off at both grades, then the hand-off views and their checks
 release:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory view-checks || status=1; \

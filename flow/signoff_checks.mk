@@ -12,6 +12,18 @@ CHECKS_MODES ?= func shift
 CHECKS_CHAINS ?= 12
 CHECKS_TIMEOUT ?= 3600
 
+# Speed grades
+# Stage slack and current density depend on the grade's period and on its sign-off run's
+# currents, and the latency at the port is a deliverable of each grade, so these three are
+# made again for the 135 MHz grade, in a folder of their own. The clock tree, scan shift
+# and the reset run give the same results at both grades and run once. The reset run keeps
+# its bench's 8.333 ns clock, which changes nothing, since its only cell delay is the 50 ps
+# that the flops' models are given.
+CHECKS_PERIOD_NS ?= $(word 1,$(GRADE_PERIODS))
+CHECKS_135 ?= build/checks-135
+CHECKS_SIGNOFF_135 ?= build/signoff/$(word 2,$(GRADE_NAMES))
+GRADE_CHECKS := stage-slack current-density gate-latency
+
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -22,6 +34,7 @@ VERILATOR_MODELS := $(CHECKS)/models/sg13g2_liberty.v,scripts/checks/clock_gate_
 
 CHECKS_OPENROAD := timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
 CHECKS_ENV = CHECK_OUT=$(1) CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF_DIR=$(CHECKS_SIGNOFF)/parasitics \
+  CHECK_SIGNOFF_REPORT=$(CHECKS_SIGNOFF)/report.json CLK_PERIOD_NS=$(CHECKS_PERIOD_NS) \
   CHECK_CONSTRAINTS=$(CHECKS_CONSTRAINTS) CHECK_MODES="$(CHECKS_MODES)" CHECK_TIMEOUT=$(CHECKS_TIMEOUT) \
   CHECK_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECK_REASONS=scripts/checks/fanout_reasons.tsv
 
@@ -47,6 +60,11 @@ own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(GRADE_CHECKS); do \
+	  echo "== $$check, $(word 2,$(GRADE_NAMES))"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECKS=$(CHECKS_135) \
+	    CHECKS_SIGNOFF=$(CHECKS_SIGNOFF_135) CHECKS_PERIOD_NS=$(word 2,$(GRADE_PERIODS)) || failed="$$failed $$check-135"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
@@ -78,7 +96,7 @@ GATE_BENCH ?= tb/pagosa_acq_tb.sv
 GATE_PLUSARGS ?=
 gate-latency: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v
 	$(call own_check,gate_latency,$(CHECKS),python3 scripts/checks/gate_latency.py --netlist $(CHECKS_NETLIST) \
-	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) \
+	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) --period-ns $(CHECKS_PERIOD_NS) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
 
 # Final netlist and cell models
@@ -138,10 +156,12 @@ own-checks-selftest:
 .PHONY: selftest-stage-slack selftest-clock-report selftest-clock-slew selftest-current-density \
   selftest-scan-shift selftest-reset-xcheck selftest-gate-latency
 
+# Besides its bad constraints and reasons, it is timed at the 135 MHz period against the
+# 120 MHz sign-off run.
 selftest-stage-slack:
 	$(call own_check,stage_slack,$(SELFTEST),$(call CHECKS_ENV,$(SELFTEST)) \
 	  CHECK_CONSTRAINTS=$(BAD_INPUTS)/negative_slack CHECK_REASONS=$(BAD_INPUTS)/fanout_reasons_empty.tsv \
-	  $(CHECKS_OPENROAD) scripts/checks/stage_slack.tcl)
+	  CLK_PERIOD_NS=$(word 2,$(GRADE_PERIODS)) $(CHECKS_OPENROAD) scripts/checks/stage_slack.tcl)
 
 selftest-clock-report: $(SELFTEST)/damaged.floorplan.odb
 	$(call own_check,clock_report,$(SELFTEST),$(call CHECKS_ENV,$(SELFTEST)) \
@@ -166,22 +186,29 @@ selftest-reset-xcheck: $(SELFTEST)/no_tready.v $(CHECKS)/models/sg13g2_stdcell.v
 
 selftest-gate-latency: $(SELFTEST)/no_tvalid.v $(CHECKS)/models/sg13g2_liberty.v
 	$(call own_check,gate_latency,$(SELFTEST),python3 scripts/checks/gate_latency.py --netlist $(SELFTEST)/no_tvalid.v \
-	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) \
+	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) --period-ns $(CHECKS_PERIOD_NS) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
 
 # Power estimate of the placed block with the clock tree, on the workload. The activity is
 # the sign-off command's own workload run on this netlist: its power check stops at
 # extraction on a database without wires, after the activity is written. Wires are
 # estimated from placement, which read 0.8 mW above sign-off on release 1.2's routed block.
-POWER_PLACED ?= build/power_placed
-power-placed: $(B)/5_cts.odb
+# POWER_CONFIG names the sign-off configuration, and with it the grade's workload.
+POWER_CONFIG ?= $(DESIGN)
+POWER_PERIOD_NS ?= $(if $(filter %-135,$(POWER_CONFIG)),7.407,8.333)
+POWER_PLACED ?= build/power_placed/$(POWER_CONFIG)
+# The database is taken as it stands and never rebuilt here.
+POWER_ODB ?= $(B)/5_cts.odb
+power-placed:
+	@[ -s $(POWER_ODB) ] || { echo "power-placed: no database $(POWER_ODB)"; false; }
 	@rm -rf $(POWER_PLACED)
 	@mkdir -p $(POWER_PLACED)/database
-	ln -sf $(abspath $(B)/5_cts.odb) $(POWER_PLACED)/database/6_final.odb
-	-signoff run signoff/$(DESIGN).toml --only power -D run=../$(POWER_PLACED)/database \
+	ln -sf $(abspath $(POWER_ODB)) $(POWER_PLACED)/database/6_final.odb
+	-signoff run signoff/$(POWER_CONFIG).toml --only power -D run=../$(POWER_PLACED)/database \
 	  --out $(POWER_PLACED)/signoff > $(POWER_PLACED)/signoff.log 2>&1
 	@[ -s $(POWER_PLACED)/signoff/activity/activity.tcl ] || { tail -5 $(POWER_PLACED)/signoff.log; \
 	  echo "power-placed: no workload activity"; false; }
-	POWER_ODB=$(B)/5_cts.odb POWER_ACTIVITY=$(POWER_PLACED)/signoff/activity/activity.tcl POWER_SPEF= \
+	POWER_PERIOD_NS=$(POWER_PERIOD_NS) POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_PLACED)/signoff/activity/activity.tcl POWER_SPEF= \
 	  POWER_DUMP=$(POWER_PLACED)/dump $(CHECKS_OPENROAD) scripts/runs/power_dump.tcl > $(POWER_PLACED)/dump.log 2>&1
-	python3 scripts/runs/power_breakdown.py --dump $(POWER_PLACED)/dump --out $(POWER_PLACED)/breakdown.txt | head -8
+	python3 scripts/runs/power_breakdown.py --period-ns $(POWER_PERIOD_NS) --dump $(POWER_PLACED)/dump --out $(POWER_PLACED)/breakdown.txt > /dev/null
+	@head -8 $(POWER_PLACED)/breakdown.txt

@@ -12,10 +12,18 @@ VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_init -no_splash -threads 
 VIEWS_SELFTEST := $(VIEWS)/selftest
 VIEW_CHECKS := view-lef view-liberty view-sdc view-lef-frozen
 
+# Speed grades
+# Each grade has its own SDC of each mode, named after its sign-off configuration. Its
+# period is given explicitly, so that a CLK_PERIOD_NS left in the shell cannot reach it.
+# One set of Liberty models, written from the 120 MHz SDC, serves both grades, because
+# the period and the port budgets that the grades change enter no arc. view-liberty holds
+# the models to flat timing under each grade's SDC, so a constraint that split them
+# would fail there.
 VIEWS_INPUTS = $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.gds $(VIEWS_DB)/6_final.v \
   $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef
-VIEWS_FILES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+VIEWS_SDC = $(foreach grade,$(GRADE_NAMES),$(grade)_func.sdc $(grade)_shift.sdc)
+VIEWS_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+  $(VIEWS_SDC) $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 
 .PHONY: views view-checks view-checks-selftest $(VIEW_CHECKS) $(VIEW_CHECKS:%=selftest-%)
 
@@ -28,6 +36,12 @@ define view_session
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
+# $(call grade_sdc,name,period): the grade's SDC of each mode
+define grade_sdc
+$(call view_session,$(1)_sdc_func,VIEW=sdc MODE=func GRADE=$(1) CLK_PERIOD_NS=$(2))
+$(call view_session,$(1)_sdc_shift,VIEW=sdc MODE=shift GRADE=$(1) CLK_PERIOD_NS=$(2))
+endef
+
 # The SDC comes before the Liberty models, which are written from it.
 views:
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: missing $$file"; exit 1; }; done
@@ -38,15 +52,15 @@ views:
 	cp $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN)_slow.spef
 	cp $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN)_fast.spef
 	$(call view_session,lef,VIEW=lef)
-	$(call view_session,sdc_func,VIEW=sdc MODE=func)
-	$(call view_session,sdc_shift,VIEW=sdc MODE=shift)
+	$(call grade_sdc,$(word 1,$(GRADE_NAMES)),$(word 1,$(GRADE_PERIODS)))
+	$(call grade_sdc,$(word 2,$(GRADE_NAMES)),$(word 2,$(GRADE_PERIODS)))
 	$(call view_session,slews_slow,VIEW=slews CORNER=slow)
 	$(call view_session,delays_slow,VIEW=delays CORNER=slow)
 	$(call view_session,liberty_slow,VIEW=liberty CORNER=slow)
 	$(call view_session,slews_fast,VIEW=slews CORNER=fast)
 	$(call view_session,delays_fast,VIEW=delays CORNER=fast)
 	$(call view_session,liberty_fast,VIEW=liberty CORNER=fast)
-	@grep -h "^reference" $(VIEWS)/logs/sdc_func.log
+	@grep -h "^reference" $(VIEWS)/logs/$(DESIGN)_sdc_func.log
 	@for file in $(VIEWS_FILES); do [ -s $(VIEWS)/$$file ] || { echo "views: $$file not written"; exit 1; }; done
 	@ls $(VIEWS)
 
@@ -65,7 +79,8 @@ define view_check
 endef
 
 VIEW_LEF_CHECK = $(VIEWS_OPENROAD) scripts/views/lef_pins.tcl
-VIEW_LIBERTY_CHECK = CHECK_VIEWS=$(VIEWS) CHECK_CORNERS="slow fast" tclsh scripts/views/liberty_timing.tcl
+VIEW_LIBERTY_CHECK = CHECK_VIEWS=$(VIEWS) CHECK_GRADES="$(GRADE_NAMES)" CHECK_CORNERS="slow fast" \
+  tclsh scripts/views/liberty_timing.tcl
 VIEW_SDC_CHECK = CHECK_VIEWS=$(VIEWS) tclsh scripts/views/sdc_read.tcl
 
 view-checks:
@@ -83,7 +98,8 @@ view-liberty:
 	$(call view_check,view_liberty,$(VIEWS)/checks,CHECK_MODELS=$(VIEWS) $(VIEW_LIBERTY_CHECK))
 
 view-sdc:
-	$(call view_check,view_sdc,$(VIEWS)/checks,CHECK_SDC_DIR=$(VIEWS) CHECK_MODES="func shift" $(VIEW_SDC_CHECK))
+	$(call view_check,view_sdc,$(VIEWS)/checks,CHECK_SDC_DIR=$(VIEWS) \
+	  CHECK_GRADES="$(join $(GRADE_NAMES),$(GRADE_PERIODS:%=:%))" CHECK_MODES="func shift" $(VIEW_SDC_CHECK))
 
 VIEW_LEF_FROZEN_CHECK = tclsh scripts/views/lef_frozen.tcl
 view-lef-frozen:
@@ -125,9 +141,12 @@ selftest-view-liberty:
 	for corner in slow fast; do cp $(VIEWS)/work/$(DESIGN)_$${corner}_delays.lib $(VIEWS_SELFTEST)/$(DESIGN)_$$corner.lib; done
 	$(call view_check,view_liberty,$(VIEWS_SELFTEST),CHECK_MODELS=$(VIEWS_SELFTEST) $(VIEW_LIBERTY_CHECK))
 
-# A reference pin and a port that the netlist doesn't have, and a line that sources a tool's file
+# A reference pin and a port that the netlist doesn't have, a line that sources a tool's
+# file, and the 135 MHz clk period under the 120 MHz grade's name
 selftest-view-sdc:
 	@mkdir -p $(VIEWS_SELFTEST)
 	sed -e '0,/\/CLK}\]/s//\/CK}]/' -e '0,/get_ports {m_axis_tready}/s//get_ports {m_axis_ready}/' \
+	  -e 's/^\(create_clock -name clk -period\) [0-9.]*/\1 $(word 2,$(GRADE_PERIODS))/' \
 	  -e '$$a source /opt/signoff/sdc.tcl' $(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS_SELFTEST)/$(DESIGN)_func.sdc
-	$(call view_check,view_sdc,$(VIEWS_SELFTEST),CHECK_SDC_DIR=$(VIEWS_SELFTEST) CHECK_MODES=func $(VIEW_SDC_CHECK))
+	$(call view_check,view_sdc,$(VIEWS_SELFTEST),CHECK_SDC_DIR=$(VIEWS_SELFTEST) \
+	  CHECK_GRADES=$(word 1,$(GRADE_NAMES)):$(word 1,$(GRADE_PERIODS)) CHECK_MODES=func $(VIEW_SDC_CHECK))

@@ -1,4 +1,4 @@
-# Hand-off views of the signed-off block, one kind (and corner or mode) a session
+# Hand-off views of the signed-off block, one kind (and grade, corner or mode) a session
 source flow/settings.tcl
 set views $::env(VIEWS)
 set work $views/work
@@ -80,7 +80,7 @@ switch $::env(VIEW) {
     }
     set ::clock_tree_built 1
     read_sdc constraints/$::env(MODE).sdc
-    write_sdc -no_timestamp -digits 4 $views/${design}_$::env(MODE).sdc
+    write_sdc -no_timestamp -digits 4 $views/$::env(GRADE)_$::env(MODE).sdc
 
     # Reference registers against the mean
     sta::worst_slack_cmd max

@@ -34,6 +34,7 @@ step formal_selftest make formal-selftest FORMAL=build/ci/formal
 # Flow through global placement and scan stitching, then its checks
 step flow make gplace
 step early signoff run signoff/pagosa_acq.toml --early build/pagosa_acq/4_2_scan.odb --out build/ci/early
+step early_135 signoff run signoff/pagosa_acq-135.toml --early build/pagosa_acq/4_2_scan.odb --out build/ci/early-135
 step floorplan make check-floorplan PLACED_DB=build/pagosa_acq/4_2_scan.odb
 step floorplan_bad make check-floorplan-bad PLACED_DB=build/pagosa_acq/4_2_scan.odb
 

@@ -7,6 +7,20 @@ load_session [required CHECK_ODB] [required CHECK_SPEF_DIR] $mode $corner
 open_report stage_slack
 set misses 0
 
+# Speed grade
+# The clk period comes from CLK_PERIOD_NS, and must be the one that the sign-off run
+# timed, whose parasitics are read here. Otherwise one grade's run would be judged at the
+# other grade's period.
+set period [format %.3f [get_property [get_clocks clk] period]]
+set signoff_report [existing [required CHECK_SIGNOFF_REPORT]]
+set handle [open $signoff_report]
+set found [regexp {"period_clk_ns": ([0-9.eE+-]+)} [read $handle] -> signoff_period]
+close $handle
+if {!$found} {
+  error "$signoff_report gives no clk period"
+}
+set signoff_period [format %.3f $signoff_period]
+
 # Stage of a register: its instance path, and the _sN suffix of its name if it has one.
 # Synthesis appends the bit and the flop type to the name (re_s1[3]$_DFF_PN0_).
 proc stage_of {cell_name} {
@@ -170,7 +184,12 @@ foreach key [lsort -dictionary [dict keys $worst]] {
   lappend rows [list {*}$key [dict get $endpoints $key] [format %.3f $slack] $status \
     [string map {\\ {}} [get_full_name $pin]] $from]
 }
-say "Worst setup slack by pipeline stage, mode $mode, corner [corner_name $corner], with extracted parasitics"
+say "Worst setup slack by pipeline stage, mode $mode, corner [corner_name $corner], clk period $period ns,"
+say "with the extracted parasitics of the sign-off run in [file dirname $signoff_report]"
+if {$period != $signoff_period} {
+  say "MISS: that run timed clk at $signoff_period ns"
+  incr misses
+}
 say "Endpoints with no constrained path: [by_class $unconstrained \
   {"clock-tree dummy loads" "unread SRAM outputs" "antenna diodes" other}]"
 say "Inputs with no constrained path: [by_class $untimed_inputs {"held by case analysis" unread other}]"

@@ -7,7 +7,6 @@ import collections
 import re
 from pathlib import Path
 
-CYCLE_NS = 8.333
 SUBUNIT_PARENTS = ("u_fft", "u_code_mult", "u_fold", "u_code_banks")
 
 
@@ -58,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dump", type=Path, required=True, help="folder of power_dump.tcl")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--period-ns", type=float, default=8.333, help="core clock period of the workload")
     args = parser.parse_args()
 
     power, cells, groups, parasitics = read_instances(args.dump)
@@ -241,7 +241,7 @@ def main():
     for name in sorted(macros, key=lambda n: -power[n][3]):
         duty = {p: pins.get(f"{name}/{p}", float("nan")) for p in ("A_MEN", "A_WEN", "A_REN", "B_MEN", "B_REN")}
         accesses = sum(value for p, value in duty.items() if p.endswith("MEN") and value == value)
-        energy = power[name][3] * CYCLE_NS * 1e-9 / accesses * 1e12 if accesses else float("nan")
+        energy = power[name][3] * args.period_ns * 1e-9 / accesses * 1e12 if accesses else float("nan")
         say(f"{name:30s} {duty['A_MEN']:6.3f} {duty['A_WEN']:6.3f} {duty['A_REN']:6.3f} {duty['B_MEN']:6.3f} "
             f"{duty['B_REN']:6.3f} {power[name][3] * 1e3:7.3f} {energy:10.1f}")
 

@@ -16,8 +16,9 @@ foreach lib [glob $srams/RM_IHPSG13_*P_*x32_c2_bm_bist_typ_1p20V_25C.lib] {
 }
 read_db $::env(POWER_ODB)
 set_cmd_units -time ns -capacitance pF -resistance kOhm
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name s_axil_aclk -period 16.666 [get_ports s_axil_aclk]
+set period [expr {[info exists ::env(POWER_PERIOD_NS)] ? $::env(POWER_PERIOD_NS) : 8.333}]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name s_axil_aclk -period [expr {2 * $period}] [get_ports s_axil_aclk]
 set_propagated_clock [all_clocks]
 
 # Parasitics

@@ -1,4 +1,5 @@
-# Port timing of each Liberty model against flat timing of the block at its corner
+# Port timing of each Liberty model against flat timing of the block at its corner, under
+# the functional SDC of each speed grade
 source flow/settings.tcl
 source scripts/views/common.tcl
 
@@ -73,43 +74,46 @@ say "made the models up to 50 ps optimistic at the slow corner and 18 ps at the 
 # The hand-off SDC's clocks, case analysis, derates and port environment, with every
 # port delay zero against its clock at the pin. Both sessions read them, so the chip's
 # driving cells, loads and derates act on the model as they act on the block.
-set text [string map [list "\\\n" ""] [read_file $views/${design}_func.sdc]]
-set probe_lines {}
 set resets {}
 set unparsed 0
-foreach line [split $text \n] {
-  set line [regsub -all {\s+} [string trim $line] " "]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  switch [lindex [split $line] 0] {
-    create_clock - set_clock_uncertainty - set_propagated_clock - set_clock_latency -
-    set_case_analysis - set_driving_cell - set_load - set_timing_derate {
-      lappend probe_lines $line
-    }
-    set_input_delay - set_output_delay {
-      set pattern {^(set_\w+_delay) \S+ (-clock \[get_clocks \{\S+\}\]( -(min|max|rise|fall|add_delay))*)}
-      append pattern {( -reference_pin \[get_pins \{[^\}]*\}\])? (\[get_ports \{[^\}]*\}\])$}
-      if {![regexp $pattern $line -> command options - - - ports]} {
-        say "unparsed line: $line"
+set grades [required CHECK_GRADES]
+foreach grade $grades {
+  set text [string map [list "\\\n" ""] [read_file $views/${grade}_func.sdc]]
+  set probe_lines {}
+  foreach line [split $text \n] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    switch [lindex [split $line] 0] {
+      create_clock - set_clock_uncertainty - set_propagated_clock - set_clock_latency -
+      set_case_analysis - set_driving_cell - set_load - set_timing_derate {
+        lappend probe_lines $line
+      }
+      set_input_delay - set_output_delay {
+        set pattern {^(set_\w+_delay) \S+ (-clock \[get_clocks \{\S+\}\]( -(min|max|rise|fall|add_delay))*)}
+        append pattern {( -reference_pin \[get_pins \{[^\}]*\}\])? (\[get_ports \{[^\}]*\}\])$}
+        if {![regexp $pattern $line -> command options - - - ports]} {
+          say "$grade: unparsed line: $line"
+          incr unparsed
+          continue
+        }
+        lappend probe_lines "$command 0.0 $options $ports"
+      }
+      set_max_delay - set_false_path {
+        foreach {- name} [regexp -all -inline {get_ports \{([^\}]*)\}} $line] {
+          lappend resets $name
+        }
+      }
+      current_design - set_max_transition - set_max_fanout {
+      }
+      default {
+        say "$grade: unparsed line: $line"
         incr unparsed
-        continue
       }
-      lappend probe_lines "$command 0.0 $options $ports"
-    }
-    set_max_delay - set_false_path {
-      foreach {- name} [regexp -all -inline {get_ports \{([^\}]*)\}} $line] {
-        lappend resets $name
-      }
-    }
-    current_design - set_max_transition - set_max_fanout {
-    }
-    default {
-      say "unparsed line: $line"
-      incr unparsed
     }
   }
+  write_file $work/$grade.probe.sdc [join $probe_lines \n]\n
 }
 set resets [lsort -unique $resets]
-write_file $work/probe.sdc [join $probe_lines \n]\n
 
 # Wrapper with the block's ports, for the model
 set netlist $views/$design.v
@@ -119,19 +123,25 @@ set connections [lmap name $names {format ".%s(%s)" $name $name}]
 write_file $work/wrapper.v "module ${design}_chip ([join $names {, }]);\n[join $declarations \n]\n $design u_block ([join $connections {, }]);\nendmodule\n"
 
 # Sessions
-set corners [required CHECK_CORNERS]
-foreach corner $corners {
+set cases {}
+foreach grade $grades {
+  foreach corner [required CHECK_CORNERS] {
+    lappend cases [list $grade $corner]
+  }
+}
+foreach case $cases {
+  lassign $case grade corner
   foreach session {flat model} {
-    set table $work/$corner.$session.tsv
+    set table $work/$grade.$corner.$session.tsv
     file delete $table
-    set variables [list CHECK_SESSION=$session CHECK_CORNER=$corner CHECK_TABLE=$table CHECK_PROBE=$work/probe.sdc \
-      CHECK_NETLIST=$netlist CHECK_SPEF=$views/${design}_$corner.spef CHECK_MODEL=$models/${design}_$corner.lib \
-      CHECK_WRAPPER=$work/wrapper.v]
-    set log [run_session sta [info script] $work/$corner.$session.log $variables]
-    set complaints($corner,$session) [complaints $log]
+    set variables [list CHECK_SESSION=$session CHECK_CORNER=$corner CHECK_TABLE=$table \
+      CHECK_PROBE=$work/$grade.probe.sdc CHECK_NETLIST=$netlist CHECK_SPEF=$views/${design}_$corner.spef \
+      CHECK_MODEL=$models/${design}_$corner.lib CHECK_WRAPPER=$work/wrapper.v]
+    set log [run_session sta [info script] $work/$grade.$corner.$session.log $variables]
+    set complaints($grade,$corner,$session) [complaints $log]
     foreach line [split [string trim [read_file $table]] \n] {
       lassign [split $line \t] port direction setup hold
-      set timing($corner,$session,$port) [list $direction $setup $hold]
+      set timing($grade,$corner,$session,$port) [list $direction $setup $hold]
     }
   }
 }
@@ -149,11 +159,12 @@ say
 say "Not compared: [join $resets {, }]. Each reset is bounded by set_max_delay -ignore_clock_latency,"
 say "which no Liberty arc carries, so the chip bounds it itself."
 
-foreach corner $corners {
+foreach case $cases {
+  lassign $case grade corner
   say
-  say "== $corner corner, [file tail $models/${design}_$corner.lib]"
+  say "== ${grade}_func.sdc, $corner corner, [file tail $models/${design}_$corner.lib]"
   foreach session {flat model} {
-    foreach line $complaints($corner,$session) {
+    foreach line $complaints($grade,$corner,$session) {
       say "$session session: $line"
       incr misses
     }
@@ -161,16 +172,16 @@ foreach corner $corners {
 
   # Each port, then each group's worst
   set groups {}
-  foreach key [lsort -dictionary [array names timing $corner,flat,*]] {
-    set port [lindex [split $key ,] 2]
+  foreach key [lsort -dictionary [array names timing $grade,$corner,flat,*]] {
+    set port [lindex [split $key ,] 3]
     if {$port in $resets} continue
     lassign $timing($key) direction flat_setup flat_hold
-    if {![info exists timing($corner,model,$port)]} {
+    if {![info exists timing($grade,$corner,model,$port)]} {
       say "$port: not in the model"
       incr misses
       continue
     }
-    lassign $timing($corner,model,$port) model_direction model_setup model_hold
+    lassign $timing($grade,$corner,model,$port) model_direction model_setup model_hold
     if {$direction ne $model_direction} {
       say "$port: $direction in the netlist, $model_direction in the model"
       incr misses

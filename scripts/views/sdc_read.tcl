@@ -1,4 +1,5 @@
-# Hand-off SDC of each mode: self-contained, and read against the final netlist without a warning
+# Hand-off SDC of each grade and mode: self-contained, read against the final netlist
+# without a warning, and with the grade's clk period in func
 source flow/settings.tcl
 source scripts/views/common.tcl
 
@@ -15,6 +16,9 @@ if {[info exists ::env(CHECK_SESSION)]} {
     puts "Error: read_sdc stopped: $message"
   }
   puts "clocks [llength [all_clocks]]"
+  foreach clock [all_clocks] {
+    puts "period [get_name $clock] [format %.3f [get_property $clock period]]"
+  }
   puts "session finished"
   exit
 }
@@ -34,7 +38,7 @@ set queries {get_ports get_pins get_cells get_nets get_clocks list current_desig
 # Paths that a self-contained SDC must not name
 set places [list [pwd] $::env(FLOW_HOME) $::env(PDK_ROOT) /opt/ constraints/ environment.tcl sdc.tcl]
 
-# The first 20 findings of each mode are listed.
+# The first 20 findings of each SDC are listed.
 proc finding {text} {
   if {[incr ::listed] <= 20} {
     say $text
@@ -43,9 +47,17 @@ proc finding {text} {
 }
 
 say "Hand-off SDC in $sdc_dir against $views/$design.v, with the kit's and SRAMs' Liberty (slow)"
+set files {}
+foreach grade [required CHECK_GRADES] {
+  lassign [split $grade :] name period
+  foreach mode [required CHECK_MODES] {
+    lappend files [list $name $mode $period]
+  }
+}
 set rows {}
-foreach mode [required CHECK_MODES] {
-  set sdc $sdc_dir/${design}_$mode.sdc
+foreach file $files {
+  lassign $file name mode period
+  set sdc $sdc_dir/${name}_$mode.sdc
   set mode_misses 0
   set listed 0
 
@@ -59,7 +71,7 @@ foreach mode [required CHECK_MODES] {
     incr statements
     set command [lindex [regexp -inline {^\S+} $line] 0]
     if {$command ni $commands} {
-      finding "$mode: not an SDC command: $line"
+      finding "$name $mode: not an SDC command: $line"
     }
     if {$command eq "create_clock"} {
       incr creates
@@ -67,40 +79,47 @@ foreach mode [required CHECK_MODES] {
     regsub -all {\{[^\}]*\}} $line {} unbraced
     foreach {- query} [regexp -all -inline {\[([^\s\]]+)} $unbraced] {
       if {$query ni $queries} {
-        finding "$mode: command \[$query\] inside a statement: $line"
+        finding "$name $mode: command \[$query\] inside a statement: $line"
       }
     }
     foreach place $places {
       if {[string first $place $line] >= 0} {
-        finding "$mode: names $place: $line"
+        finding "$name $mode: names $place: $line"
       }
     }
   }
 
   # Read against the netlist
-  set log [run_session sta [info script] $work/$mode.log [list CHECK_SESSION=1 CHECK_SDC=$sdc \
+  set log [run_session sta [info script] $work/$name.$mode.log [list CHECK_SESSION=1 CHECK_SDC=$sdc \
     CHECK_NETLIST=$views/$design.v]]
   set warnings 0
   set clocks -1
+  set clk_period none
   foreach line [split [string trim $log] \n] {
     if {[regexp {^clocks (\d+)$} $line -> clocks]} continue
+    if {[regexp {^period clk (\S+)$} $line -> clk_period]} continue
+    if {[regexp {^period \S+ \S+$} $line]} continue
     if {$line in {"netlist read" "session finished"}} continue
     if {[regexp {^(\[?(WARNING|ERROR)|Warning|Error)} $line]} {
       incr warnings
-      finding "$mode: $line"
+      finding "$name $mode: $line"
     } else {
-      finding "$mode: unexpected line from the session: $line"
+      finding "$name $mode: unexpected line from the session: $line"
     }
   }
   if {$clocks != $creates} {
-    finding "$mode: $creates clocks created, $clocks read"
+    finding "$name $mode: $creates clocks created, $clocks read"
+  }
+  if {$mode eq "func" && !([string is double -strict $clk_period] && abs($clk_period - $period) < 0.0005)} {
+    finding "$name $mode: clk period $clk_period ns, the grade's is $period ns"
   }
   if {$listed > 20} {
-    say "$mode: and [expr {$listed - 20}] more"
+    say "$name $mode: and [expr {$listed - 20}] more"
   }
-  lappend rows [list $mode $statements $clocks $warnings [expr {$mode_misses ? "$mode_misses misses" : "ok"}]]
+  lappend rows [list $name $mode $statements $clocks $clk_period $warnings \
+    [expr {$mode_misses ? "$mode_misses misses" : "ok"}]]
   incr misses $mode_misses
 }
 say
-table {mode statements clocks warnings result} $rows
+table {grade mode statements clocks "clk period" warnings result} $rows
 verdict $misses
