@@ -165,9 +165,57 @@ The engine has priority on the code banks, and a host access waits for a free cy
 Clocks and resets
 -----------------
 
-``clk`` (8.333 ns) clocks the core, both streams and every SRAM. ``s_axil_aclk`` (16.667 ns) clocks the AXI4-Lite slave and its registers. It is ``clk`` divided by two in the chip's clock unit, rising with every other ``clk`` rise, and it reaches the pins 0 to 1.0 ns after the ``clk`` edge that it is aligned with. The two clocks are timed together. The SDC sets that window as a source latency at its middle, 0.5 ns, and adds its half width to the uncertainty of every path between the two clocks, at every corner, so each crossing is timed at both ends of the window, and paths from ``s_axil_aclk`` to ``s_axil_aclk`` carry none of it. Transfers between them use a four-phase request and acknowledge whose outcome does not depend on which edge captures them, so no synchronizer is needed.
+``clk`` (8.333 ns, or 7.407 ns in the 135 MHz grade) clocks the core, both streams and every SRAM. ``s_axil_aclk`` (16.667 ns, or 14.815 ns) clocks the AXI4-Lite slave and its registers. It is ``clk`` divided by two in the chip's clock unit, rising with every other ``clk`` rise, and it reaches the pins 0 to 1.0 ns after the ``clk`` edge that it is aligned with. The two clocks are timed together. The SDC sets that window as a source latency at its middle, 0.5 ns, and adds its half width to the uncertainty of every path between the two clocks, at every corner, so each crossing is timed at both ends of the window, and paths from ``s_axil_aclk`` to ``s_axil_aclk`` carry none of it. Transfers between them use a four-phase request and acknowledge whose outcome does not depend on which edge captures them, so no synchronizer is needed.
 
 Each reset port is sampled by a two-flop synchronizer in each domain that it reaches, and every functional flop takes the synchronized reset, which asserts and releases at a clock edge. No flop is cleared between clock edges, so an assertion can never reach an SRAM pin or the other domain untimed. In ``test_mode`` each synchronizer passes its port straight through, so that scan controls the resets. The effect of each reset at the ports and its minimum length are given in the interface specification.
+
+Speed grades
+------------
+
+One layout serves two grades. In the 120 MHz grade ``clk`` is 8.333 ns and ``s_axil_aclk`` 16.667 ns, and in the 135 MHz grade they are 7.407 ns and 14.815 ns. Every port transfer keeps its cycle, so a user still takes 4,608 cycles and a batch 18,863, which is 34.1 µs a user at 135 MHz against 38.4 µs at 120 MHz, or 12.5% more users each second. The power budget is 48 mW at 120 MHz and 54 mW at 135 MHz, the same energy per user.
+
+The layout is closed at 7.407 ns and signed off at both periods. The functional SDC takes the core period from the variable ``CLK_PERIOD_NS`` (8.333 ns when unset), and the register clock, the reset bounds and the 40% budgets of the test and reset pins follow it. The stream and register budgets (3.3, 4.2 and 7.5 ns) are the neighbours' own delays and stay as they are, and so does the 1.0 ns window of ``s_axil_aclk``, which is a delay of the chip's clock unit. The shift mode is the same in both grades.
+
+The faster grade changes no RTL, no stage and no latency. Timing of release 2.0's routed block at 7.407 ns (run r19) missed by up to 0.47 ns on 83 endpoints, and the misses had three causes, each closed in synthesis or in the layout flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Paths
+     - Cause
+     - Change
+     - Expected gain and power
+   * - arithmetic in the twiddle stages, code multiply, butterflies and fold squares (56 endpoints, worst −0.47 ns)
+     - 37 to 46 cells in one stage, since multipliers were mapped as arrays and sums of products as chains of adders
+     - Booth-encoded multipliers and carry-save adder trees with one final adder, in synthesis
+     - 0.4 to 0.6 ns on those stages, and about 1 mW less at 120 MHz, because the Booth netlist is 10% smaller
+   * - ``m_axis_tready`` to the report registers (20 endpoints, worst −0.44 ns)
+     - a hold delay cell of 0.61 ns on the port's own net, placed for the clock-tree step's hold margin, where sign-off found 0.10 ns of hold to spare without it
+     - no hold buffer on the nets of input ports with less than 0.8 ns of setup slack in that step; the routed block's repair mends any real miss at the loads
+     - 0.6 ns on the port path, no power change
+   * - ring writes of ``u_dl16`` (7 endpoints, −0.09 ns)
+     - the butterfly ahead of the ring, which the first change shortens
+     - none of its own
+     - as the first change
+   * - clock-gate enables (not failing on release 2.0, −0.26 ns in the first placed run at 7.407 ns)
+     - the gates stand at the trunk ends, up to a millimetre from their enable logic, and their enable nets reached 2.5 ns of slew, because nothing repaired them once the gates had moved
+     - electrical repair after the clock tree and before timing repair
+     - 0.2 to 0.4 ns on those enables, a few buffers
+   * - the worst twiddle sum and product paths (findings S1 and S2 of the design review)
+     - runs of up to 34 single-load rebuffer cells, which setup repair had strung on them (4.1 ns on ``u_fft.u_tw1.im_s2[0]``)
+     - after each setup repair, every rebuffer that drives only another rebuffer is removed, and the path is repaired again without new buffers
+     - up to 0.5 ns on those paths, and fewer cells
+   * - registers on branch nets of the clock tree
+     - the tree builder leaves a few registers on a branch net among leaf buffers, where they see the slew of the whole branch wire (87 ps, the worst clock pin of release 2.0)
+     - each such group gets a buf_2 beside it, driven from the branch's own input
+     - less slew and skew at those pins, about 0.2 mW of clock power
+   * - paths from ``scan_en`` in the flow's own timing
+     - the flow leaves ``scan_en`` free in func and so timed it at 40% of 7.407 ns, which its tree cannot meet
+     - the flow gives them two core periods, still inside the 15 ns that the shift mode allows; sign-off holds ``scan_en`` at 0 in func as before
+     - none on signed-off paths, and less upsizing of the scan-enable tree
+
+Every other unit had at least 0.1 ns to spare at 7.407 ns on release 2.0, SRAM reads included (0.79 ns on the code banks' DOUT registers), because every DOUT pin goes straight into a flop and the SRAM clocks come early. The AXI4-Lite paths have 7.3 ns inside the block at 67.5 MHz. Hold does not depend on the period, but the clock tree is rebuilt, so it is judged again at the fast corner.
 
 Clock gating
 ------------

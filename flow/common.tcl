@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set out $::env(BUILD_DIR)
 set reports $::env(BUILD_DIR)/reports
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $thread_count}]
 
 proc read_kit {corners} {
   global tech_lef stdcell_lef sram_dir sram_masters stdcell_lib sram_corner
@@ -26,7 +26,14 @@ proc read_kit {corners} {
 # a sign-off mode times. A query in the SDC that matches nothing stops the
 # stage, because the constraint it carries would silently vanish.
 proc read_constraints {} {
-  global flow_sdc platform_dir
+  global flow_sdc platform_dir flow_clk_period_ns
+  # The flow closes the block at the faster grade's period, which the SDC takes from
+  # CLK_PERIOD_NS. An environment setting wins, for an experiment at another period.
+  if {[info exists ::env(CLK_PERIOD_NS)]} {
+    set ::CLK_PERIOD_NS $::env(CLK_PERIOD_NS)
+  } else {
+    set ::CLK_PERIOD_NS $flow_clk_period_ns
+  }
   set ::scan_pins_free [expr {![info exists ::scan_pins_held]}]
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::sdc_$command
@@ -49,6 +56,15 @@ proc read_constraints {} {
   }
   if {$code} {
     error "$flow_sdc: $message"
+  }
+
+  # With scan_en free, its paths to every scan pin are timed in func at 40% of the core
+  # period, which at 7.407 ns the enable's tree cannot meet and repair would upsize in
+  # vain. Sign-off holds scan_en at 0 in func and times it in shift at 20 ns, with 15 ns
+  # inside the block, so the flow gives it two core periods (11.9 ns inside) instead.
+  if {$::scan_pins_free} {
+    set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk]
   }
   source $platform_dir/setRC.tcl
   corner_parasitics
@@ -209,5 +225,28 @@ proc check_constraints {stage} {
   if {[llength $lines] && [lindex $lines 0] ne ""} {
     puts [join [lrange $lines 0 20] "\n"]
     error "check_setup found [llength $lines] lines of problems, see $file"
+  }
+}
+
+# Rebuffer chains
+# Setup repair can string dozens of single-load rebuffer cells in series, which then
+# lie on a critical path themselves (24 of them cost a twiddle product 2.9 ns on the
+# first run at 7.407 ns). Every rebuffer that drives only another rebuffer goes, and
+# the chain's last cell stays to drive the loads. The caller repairs again after this.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+        && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "[llength $chained] rebuffer cells in chains removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
   }
 }

@@ -261,7 +261,11 @@ clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_enable -sink_cluste
 # A zone with few registers far apart comes back with leaf nets of several hundred
 # microns. Registers beyond cts_leaf_reach of their leaf buffer are grouped by
 # cts_cluster_diameter, and each group gets a copy of that buffer at its middle, driven
-# from the same net, so their clock path keeps its depth.
+# from the same net, so their clock path keeps its depth. A register that the tree
+# builder left on a branch net, among buffers, gets the same whatever its distance,
+# since it sees the slew of the whole branch wire (87 ps on release 2.0's worst pin).
+# Those copies are small buffers: copies of the branch's own buf_8 and buf_16 drivers
+# cost 1.0 mW of clock power on the workload (placed estimate of run r20).
 set copies 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -270,11 +274,15 @@ foreach net [$block getNets] {
   set source [[[$driver getInst] findITerm A] getNet]
   if {$source eq "NULL"} continue
   lassign [$driver getAvgXY] - driver_x driver_y
+  set branch 0
+  foreach iterm [net_loads $net] {
+    if {[[[$iterm getInst] getMaster] getName] in $cts_buffers} { set branch 1 }
+  }
   set far {}
   foreach iterm [net_loads $net] {
     if {![[[$iterm getInst] getMaster] isSequential]} continue
     lassign [$iterm getAvgXY] - x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $cts_leaf_reach]} {
+    if {$branch || abs($x - $driver_x) + abs($y - $driver_y) > [dbu $cts_leaf_reach]} {
       lappend far [list $x $y $iterm]
     }
   }
@@ -298,7 +306,11 @@ foreach net [$block getNets] {
       incr sum_y [lindex $item 1]
     }
     set name [[$driver getInst] getName]_copy_$copies
-    set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set master [[$driver getInst] getMaster]
+    if {$branch} {
+      set master [[ord::get_db] findMaster $cts_branch_copy_buffer]
+    }
+    set copy [odb::dbInst_create $block $master $name]
     $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $copy setPlacementStatus PLACED
     set copy_net [odb::dbNet_create $block ${name}_net]
@@ -421,10 +433,45 @@ set_placement_padding -global -left 0 -right 0
 read_timing {estimate_parasitics -placement}
 report_clock_skew > $reports/5_cts.skew.txt
 
+# Electrical repair
+# The clock gates now stand at the trunk ends, up to a millimetre from the logic that
+# drives their enables, and those nets reached 2.5 ns of slew before this repair.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+
 # Timing repair
+# A hold buffer on an input port's net delays every load of the port. On run r18 one
+# delay cell at m_axis_tready, placed for the hold margin of this stage, cost the report
+# stream 0.61 ns of setup at the slow corner, where sign-off found 0.33 ns of hold to
+# spare with it and 0.10 ns without it. Inputs with little setup slack are kept out of
+# hold repair here, and the routed block's own repair fixes any real miss at its loads.
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
   -match_cell_footprint -skip_last_gasp
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
+  -match_cell_footprint -skip_last_gasp -skip_buffering
+set held_nets {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+  if {[lsearch -glob -inline $scan_pins [get_full_name $port]] ne ""} continue
+  set slack [get_property $port slack_max]
+  if {$slack eq "INF" || $slack > $hold_guard_setup_slack} continue
+  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+    lappend held_nets [[$buffer findITerm X] getNet]
+  }
+  lappend held_nets $net
+}
+foreach net $held_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "5_cts: [llength $held_nets] nets of tight input ports kept out of hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -match_cell_footprint
+foreach net $held_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
 set_placement_padding -global -left 1 -right 1
 keep_pocket_cells
 detailed_placement

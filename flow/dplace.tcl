@@ -50,6 +50,10 @@ estimate_parasitics -placement
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
   -match_cell_footprint -skip_last_gasp
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
+  -match_cell_footprint -skip_last_gasp -skip_buffering
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring

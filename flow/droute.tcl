@@ -4,6 +4,11 @@ source flow/common.tcl
 # The tree is built, so clocks are propagated and port delays count from its mean arrival.
 set ::clock_tree_built 1
 read_stage $out/6_1_groute.odb slow
+
+# The global-route repair strings rebuffer chains too. Removing them in its own session
+# crashed the global router, so they go here, before anything is routed, which only
+# shortens the paths that they sat on.
+remove_rebuffer_chains
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 dict for {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -2,7 +2,7 @@
 # Extraction reorders the database's wires in memory, and the detailed router then
 # stops on them (DRT-1010), so it runs in a session of its own.
 source flow/settings.tcl
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $thread_count}]
 
 read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X

@@ -22,10 +22,17 @@ set sram_masters {
 }
 
 # Constraints, read by every stage
+# One database serves both speed grades, so the flow times the core clock at the 135 MHz
+# grade's period, which the SDC takes from CLK_PERIOD_NS.
 set flow_sdc constraints/func.sdc
+set flow_clk_period_ns 7.407
 
 # Synthesis
-set clock_period_ps 8333
+set clock_period_ps 7407
+# Multipliers are Booth-encoded and sums of products go through carry-save trees. The
+# default array multipliers and adder chains left 40 to 46 cells in the FFT's twiddle
+# stages and the code multiply, which missed 7.407 ns by up to 0.47 ns (run r19).
+set synth_coarse_options {-booth -arith_tree}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ABC takes the delay cells for buffers. They stay free for hold repair.
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -108,6 +115,7 @@ set clock_gate_cell sg13g2_slgcp_1
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_leaf_reach 150
+set cts_branch_copy_buffer sg13g2_buf_2
 set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
@@ -115,6 +123,8 @@ set cts_trunk_distance 250
 set cts_balance_buffer sg13g2_buf_2
 set cts_balance_step 0.06
 set hold_margin 0.1
+# Input ports with less setup slack than this (ns) get no hold buffer on their own nets here
+set hold_guard_setup_slack 0.8
 
 # Routing
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

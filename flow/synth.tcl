@@ -28,7 +28,10 @@ hierarchy -check -top $design
 # Registers are named inside their own modules before the hierarchy is flattened.
 # Flattened first, a register took the name of the top-level net that it drives
 # (u_fold.magnitude_s7 became candidate_magnitude) and lost its pipeline stage.
-synth -top $design -run :fine
+# Multipliers and adder chains as set in the settings (synth_coarse_options)
+set coarse_options $synth_coarse_options
+if {[info exists ::env(SYNTH_COARSE_OPTIONS)]} { set coarse_options $::env(SYNTH_COARSE_OPTIONS) }
+synth -top $design -run :fine {*}$coarse_options
 opt -fast -full
 memory_map
 opt -full
@@ -54,7 +57,7 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $stdcell_lib(slow) {*}$dont_use \
-  -constr $constraints -D $clock_period_ps
+  -constr $constraints -D [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : $clock_period_ps}]
 
 splitnets
 opt_clean -purge
