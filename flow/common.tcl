@@ -58,13 +58,12 @@ proc read_constraints {} {
     error "$flow_sdc: $message"
   }
 
-  # With scan_en free, its paths to every scan pin are timed in func at 40% of the core
-  # period, which at 7.407 ns the enable's tree cannot meet and repair would upsize in
-  # vain. Sign-off holds scan_en at 0 in func and times it in shift at 20 ns, with 15 ns
-  # inside the block, so the flow gives it two core periods (11.9 ns inside) instead.
+  # With scan_en free, the paths that start at scan_en itself are timed in func at 40%
+  # of the core period, which at 7.407 ns its tree cannot meet, and repair upsized it in
+  # vain. Sign-off never times them, since both modes hold scan_en constant, so the
+  # flow drops them too and keeps the shift paths that scan_en's freedom is for.
   if {$::scan_pins_free} {
-    set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -from [get_ports scan_en]
   }
   source $platform_dir/setRC.tcl
   corner_parasitics
@@ -232,7 +231,8 @@ proc check_constraints {stage} {
 # Setup repair can string dozens of single-load rebuffer cells in series, which then
 # lie on a critical path themselves (24 of them cost a twiddle product 2.9 ns on the
 # first run at 7.407 ns). Every rebuffer that drives only another rebuffer goes, and
-# the chain's last cell stays to drive the loads. The caller repairs again after this.
+# the chain's last cell stays to drive the loads. Where timing is loaded, the caller
+# repairs again after this.
 proc remove_rebuffer_chains {} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
