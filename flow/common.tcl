@@ -61,9 +61,10 @@ proc read_constraints {} {
   # With scan_en free, the paths that start at scan_en itself are timed in func at 40%
   # of the core period, which at 7.407 ns its tree cannot meet, and repair upsized it in
   # vain. Sign-off never times them, since both modes hold scan_en constant, so the
-  # flow drops them too and keeps the shift paths that scan_en's freedom is for.
+  # flow gives them the shift mode's 15 ns instead. Dropping them left the scan enable
+  # pins unconstrained, which the flow's own constraint check stops on.
   if {$::scan_pins_free} {
-    set_false_path -from [get_ports scan_en]
+    set_max_delay 15.0 -from [get_ports scan_en]
   }
   source $platform_dir/setRC.tcl
   corner_parasitics
