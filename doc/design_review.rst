@@ -206,3 +206,52 @@ The fold stage gates were added to the plan after the first three power changes 
      - The bench's 12 runs, which check every beat against the model. Each of the 32 reports of ``workload`` holds 5 to 8 different lags, where that reading would give lag 0 only.
 
 The review worked these cases through and found them sound. The sorter inserts only valid candidates, so words held in IA frames are never inserted, and the last flag stays on the fold clock, so the last candidate of a user and the list copy after it are unchanged. A synchronized reset opens every stage gate, which clears each stage in the first cycle of reset and again at its release. At every edge where a valid word enters a stage, the gate's latch has already passed an enable of 1, also at the first edge after the fold gate reopens. Back-to-back IB words load each stage at 256 consecutive edges, and nothing loads between the last IB of a user and the next user's forward frames. Scan shift opens every stage gate. No register or multiplexer is added, so the 28-cycle budget keeps its 27 cycles. The review did not read the RTL, so it did not check that the plane's write data, address and read address come from the FFT's outputs rather than from stage 1; they do (``rtl/acq_fold.sv``, instance ``u_plane``). Its saving estimate of 1.8 to 2.1 mW was not reached: the placed run measured 0.73 mW, because the stage gates' trees raised the clock network's power (``runs/r16-power-changes.rst``).
+
+Findings on the 135 MHz plan
+----------------------------
+
+The 135 MHz grade (specification, section Speed grades) was reviewed against the specification, the interface specification, the routed block of release 2.0 with its sign-off parasitics and 120 MHz reports, and the timing and cause tables of run r19 at 7.407 ns, and every figure below was measured again on that database with OpenSTA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - Of the 56 arithmetic misses at 7.407 ns, only the 20 at product registers (twiddle and code products, fold squares) contain a multiplier that Booth encoding can shorten. The worst of them is −0.336 ns at ``u_code_mult.product_ri_s2[23]`` (11 XOR levels, then a carry of 26 nand2 stages). The 19 butterfly endpoints (``u_fft.u_dl64.wr_data_s1`` from ``u_bf1`` at −0.325 ns, ``u_bf6`` and ``u_bf8``) and the 17 sum endpoints (``u_tw1.re_s2``, ``u_tw2.im_s2`` and ``u_code_mult.re_s3``, worst −0.093 ns apart from S2) each add two operands and then round and saturate. On the worst butterfly path of 42 cells the sum takes 1.7 ns, and a second ripple of 22 cells (a21oi, nand2, inv), where ``half()`` rounds and saturates, takes 2.9 ns. A carry-save tree of two operands is the same adder, so the change has nothing to shorten on these paths. The other butterfly stages are only just positive (``u_fft.u_dl1`` +0.034 ns, ``u_bf4`` +0.116 ns, ``u_dl4`` +0.121 ns), although the plan says that every other unit had 0.1 ns to spare.
+     - high
+     - Synthesis now maps against the 7.407 ns period as well as building Booth multipliers and carry-save trees (``flow/settings.tcl``). With both and the other flow changes, the butterfly and sum stages came out within 0.05 ns of zero after the clock tree (run r20) and positive once routed, so no register was added.
+     - Runs r20 (every change at the clock-tree step) and the stage-slack table at 7.407 ns of the release run.
+   * - S2
+     - The worst miss is not arithmetic. ``u_fft.u_tw1.im_s2[0]`` (−0.472 ns, which is also release 2.0's worst path at 120 MHz) has 46 cells, and 34 of them are a run of single-load sg13g2_buf_1 cells (``rebuffer16792`` to ``rebuffer16577``) within 39 × 38 µm that adds 4.14 ns at the slow corner. Hold through the run is +2.23 ns at the fast corner, and the run serves no hold need. ``u_tw2.product_ii_s1[10]`` (−0.284 ns) carries a run of 23 (2.59 ns, with hold at +1.62 ns). The release has eight such runs, all placed by timing repair, and each lies on a path below +0.18 ns at 7.407 ns. The plan attributes these paths to array multipliers, and a new netlist does not stop the repair from building runs again.
+     - high
+     - Every setup repair before routing is followed by the removal of each rebuffer that drives only another rebuffer (``remove_rebuffer_chains`` in ``flow/common.tcl``), at placement and after the tree with a second repair that adds no buffers, and at the start of detailed routing for the chains of the global-route repair. The first run at 7.407 ns without it had a chain of 24 on a twiddle product (−0.61 ns).
+     - Run r20 (chains removed at each step, worst path after the tree −0.05 ns) and sign-off setup at 7.407 ns.
+   * - S3
+     - The seven ring-write misses of ``u_fft.u_dl16`` (−0.086 ns) and 99 more endpoints within 0.3 ns all pass through one delay cell, ``hold15983`` (0.68 ns at the slow corner), on ``u_fft.u_bf3.out_re[5]``. The cell pads the short fill path into the ring entries, which are clocked one gate and its tree later (1.333 ns against 0.954 ns at the fast corner). Hold through it is +0.339 ns at the fast corner and would be about +0.08 ns without the cell's 0.261 ns. This is the ``m_axis_tready`` case on an internal net. However, the plan's rule covers only input ports, and the plan credits the fix to the Booth change, which does not touch a butterfly.
+     - medium
+     - None of its own. The rebuilt tree and netlist placed no hold cell on a ring-write path below 0.1 ns (run r21). If one comes back, the guard of the ``m_axis_tready`` fix can be widened to internal nets, as the finding proposes.
+     - The stage-slack rows of the four ring delays at 7.407 ns, and fast-corner hold in sign-off (run r21).
+   * - S4
+     - At 7.407 ns the reads of the 512-word macros pass only because each macro's clock pin leads its DOUT registers. ``u_stream.u_ibuf`` has +0.808 ns with a lead of 1.158 ns, ``u_code_mult.u_sbuf`` has +0.817 ns with 1.073 ns, and ``u_code_banks.u_code0`` has +0.788 ns with 0.874 ns. With the 5% derate, clock-to-DOUT is 7.00, 6.93 and 6.74 ns, and at equal clock arrival these reads would miss by 0.35, 0.26 and 0.09 ns. The plan rebuilds the tree but names only hold as needing a new check. Note also that DOUT of ``u_ibuf`` reaches its flop through a buffer (``wire13630``, 0.23 ns).
+     - medium
+     - None in the tree step. The SRAM clock pins keep their own early paths, as before, and every DOUT register has a row of its own in the stage-slack table, which must stay positive at 7.407 ns.
+     - The ``s3`` rows of the stage-slack table at 7.407 ns (runs r21 and the release run).
+   * - S5
+     - Power has 0.38 mW of margin at 120 MHz. Release 2.0 has 47.606 mW dynamic and 0.011 mW leakage, which scales to 53.57 mW at 135 MHz. The 54 mW budget is therefore the same energy per cycle, and whatever meets 48 mW at 120 MHz meets both budgets. The plan counts 1 mW of saving from the Booth netlist without a measurement, and it does not say what the netlist is 10% smaller than. The multiplier cones hold 20,074 cells, 202,000 µm² and 6.0 mW, and the saving would be a sixth of their power. The plan counts no cost for timing repair at a period 11% shorter, the enable buffers or hold repair at the loads. Release 2.0 already carries 1,160 hold cells (0.34 mW) and 560 repair buffers (0.20 mW). Glitch power in the Booth encoders will not appear in the measured figure, because sign-off takes its activity from a simulation without cell delays.
+     - medium
+     - The power of each change was estimated on the placed database at 120 MHz before routing (``make power-placed``): release 2.0's netlist 47.74 mW (run r16), the Booth and carry-save netlist 46.59 mW, and the final flow 46.86 mW (run r20). The 135 MHz power check runs the workload at 7.407 ns (``[power] workload`` of ``pagosa_acq-135``).
+     - Run r20, and sign-off ``power`` in both configurations (runs r21 and the release run).
+   * - S6
+     - The plan's account of ``m_axis_tready`` holds. The delay cell ``hold15988`` (0.61 ns at the slow corner, 0.23 ns at the fast corner) sits on the port's own net. Fast-corner hold at ``u_report.sent_q`` and ``tvalid_q`` is +0.327 ns with the cell, +0.13 ns with a buf_1 in its place and about +0.10 ns with no cell. Setup at 7.407 ns is +0.08 ns with the buf_1 and about 0.1 ns more with no cell. Behind the cell, the enable for 54 loads passes through three sg13g2_buf_1 cells in series (``place10311``, ``place10310`` and ``place10309``), which take 1.06 ns with up to 0.36 ns of slew. The ``tdata_q`` clocks arrive 0.26 ns before the reference register of the port budget. If the rebuilt tree moves either by 0.2 ns, the miss comes back.
+     - low
+     - The hold guard of the tree step keeps delay cells off the port's nets, and timing repair at 7.407 ns sizes the enable tree.
+     - Sign-off at 7.407 ns with fast-corner hold at ``u_report.sent_q`` and ``tvalid_q`` (run r21).
+
+The review worked these cases through and found them sound. The synthesis change only remaps the products and the sums inside them. The product registers (``*_s1`` in the twiddle stages, ``*_s2`` in the code multiply and ``*_sq_s5`` in the fold) remain the boundary, and rounding and saturation remain in the next stage. Bit-exactness therefore depends only on the netlist being equivalent to the RTL, which sign-off's ``equiv`` check and the bench's ``clip`` case cover. No register moves, so the latency stays at 27 of the 28 cycles, the zero-Doppler hazard keeps its 11 cycles, a user takes 4,608 cycles and a batch 18,863 cycles (34.13 µs against 38.40 µs a user, 12.5% more users each second). The periods of 7.407 and 14.814 ns are 0.4 and 0.8 ps shorter than 135 and 67.5 MHz, which is on the safe side, and the 40% budgets come to 2.963 ns. On the AXI4-Lite interface at 14.814 ns, the inputs have +4.22 ns and the outputs +5.91 ns. The crossings have +0.95 ns from ``clk`` (``u_stream.short_count_q[1]`` to ``u_regs.rdata_q[1]``) and +1.06 ns from ``s_axil_aclk`` (the write gate enable of ``u_code1``), against +1.87 and +1.99 ns at 120 MHz. Both ends of the 1.0 ns window are covered by the source latency and the uncertainty between the clocks, and hold across the crossings is +0.16 ns at the fast corner at either period. All 84 clock gates meet their enable setup at 7.407 ns, with the worst at +0.385 ns (``u_stream.u_ibuf.u_cg_write``). That path runs from the core reset synchronizer through the delay cell ``hold15876``, which removal needs (+0.30 ns at the fast corner). Gate hold is at least +0.183 ns, and the worst enable slew is 0.84 ns (``u_stream.u_ibuf.u_cg_read``, 681 µm from its driver). The ring reads through the AND-OR have +1.778 ns (``u_dl32``), the pointers at least +4.05 ns, and entry hold is at least +0.086 ns at the fast corner. SRAM pin setup is at least +4.41 ns, pin hold at least +0.069 ns (``u_dl64`` DIN) and clock pulse width +3.26 ns. Hold at the fast corner is +0.056 ns on the release, with 92 endpoints under 0.1 ns, and none of it depends on the period. Judging hold again on the new tree, as the plan says, is enough. ``s_axis_tvalid`` has +0.485 ns at 7.407 ns, with no delay cell and +0.326 ns of hold, outputs have at least +1.98 ns, the ``rst_n`` bound +0.594 ns and port skew is 0.342 ns. With ``scan_en`` free, the flow's miss at 7.407 ns is −0.25 ns at the SCE pin of ``u_stream.u_ibuf.u_cg_dout``. It comes from the gate's early clock rather than from the tree (1.9 ns from the port), and sign-off holds ``scan_en`` constant in both modes, so the two-period budget changes no signed-off path. Static IR drop scales from 0.083% to about 0.093%.
+
+Some items could not be checked here. The first placed run at 7.407 ns that the plan quotes (−0.26 ns on gate enables, 2.5 ns of slew) is not in the database, and on the release the worst enable slew is 0.84 ns. The area, power and equivalence of the Booth netlist and the claimed gain of 0.4 to 0.6 ns were not checked, since that netlist was not available. The SRAM Liberty views give no minimum period (only a 0.4 ns minimum pulse width), and nothing here checks the macros' cycle time at 7.407 ns. Glitch power, electromigration at the currents of 135 MHz and whether the bench can run at 7.407 ns were not checked either.

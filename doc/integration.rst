@@ -6,7 +6,164 @@ Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one ins
 Views
 -----
 
-``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each mode (``func`` and ``shift``), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each grade and mode (``pagosa_acq_func.sdc`` and ``pagosa_acq_shift.sdc`` for 120 MHz, ``pagosa_acq-135_func.sdc`` and ``pagosa_acq-135_shift.sdc`` for 135 MHz), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+
+Release 3.0 and the speed grades
+--------------------------------
+
+Release 3.0 is one macro for two speed grades. The chip runs it at 120 MHz, as before, or at 135 MHz with ``s_axil_aclk`` at 67.5 MHz, still ``clk`` divided by two and still 0 to 1.0 ns behind its ``clk`` edge. Both grades were signed off on the same layout (run r21), so a part that misses 135 MHz can be sold at 120 MHz without another view. Every port transfer keeps its cycle, and the stream and register budgets stay in ns (3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*``, 7.5 ns for ``s_axil_*``), while the test and reset pins keep 40% of the period, which is 2.963 ns at 135 MHz.
+
+.. list-table:: Views for each grade (run r21)
+   :header-rows: 1
+
+   * - View
+     - 120 MHz
+     - 135 MHz
+   * - GDS, LEF, netlist, SPEF
+     - the same files for both grades
+     - the same files for both grades
+   * - Liberty
+     - ``pagosa_acq_slow.lib``, ``pagosa_acq_fast.lib``
+     - the same models, since no arc depends on the period; ``view-liberty`` compares them with flat timing under each grade's SDC
+   * - SDC
+     - ``pagosa_acq_func.sdc``, ``pagosa_acq_shift.sdc``
+     - ``pagosa_acq-135_func.sdc``, ``pagosa_acq-135_shift.sdc``
+
+Against release 2.0, the chip must take every view again but the LEF, which is still equal to release 1.2's. The netlist was synthesized and placed anew, so the clock insertion delays and every port arc moved (tables below). The shift SDCs of the two grades are the same file in content.
+
+.. list-table:: Worst port arcs in ns that changed by more than 0.1 ns from release 2.0 (``scripts/runs/liberty_ports.py`` on the views of r18 and r21)
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - Release 2.0
+     - Release 3.0
+   * - ``s_axis_*``
+     - setup, slow and fast
+     - 0.60, 0.11
+     - 0.12, −0.08
+   * - ``s_axis_*``
+     - hold, slow and fast
+     - 1.82, 0.80
+     - 2.15, 0.96
+   * - ``m_axis_tready``
+     - setup, slow and fast
+     - 0.64, 0.17
+     - −0.26, −0.21
+   * - ``m_axis_tready``
+     - hold, slow and fast
+     - 1.57, 0.70
+     - 2.13, 0.94
+   * - ``s_axil_*`` inputs
+     - setup, slow and fast
+     - 0.37, 0.07
+     - 0.69, 0.25
+   * - ``s_axil_*`` inputs
+     - hold, slow and fast
+     - 1.37, 0.62
+     - 1.81, 0.82
+   * - ``rst_n`` and ``s_axil_aresetn`` into ``clk``
+     - setup, slow and fast
+     - −1.41, −0.62 and −1.33, −0.60
+     - −1.64, −0.75 and −1.65, −0.75
+   * - ``scan_in[10:0]``
+     - setup and hold, slow
+     - −1.03, 1.91
+     - −1.25, 2.34
+   * - ``s_axis_tready``
+     - clock to output, slow and fast
+     - 3.76 to 3.84, 1.52 to 1.55
+     - 4.04 to 4.14, 1.65 to 1.69
+   * - ``s_axil_*`` outputs
+     - clock to output, slow
+     - 2.80 to 3.34
+     - 2.78 to 3.17
+   * - ``scan_out[10:0]``
+     - clock to output, slow
+     - 3.13 to 4.38
+     - 3.27 to 4.44
+
+The ``m_axis_tready`` setup fell by 0.9 ns, because the hold delay cell on its net is gone (specification, section Speed grades). The hold arcs grew with the insertion delay, and a driver balanced with the macro's registers covers them as before.
+
+.. list-table:: Clock insertion delay in ns, release 3.0 (run r21, clock report of the project's own checks)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - slow
+     - registers
+     - 4,350
+     - 2.353
+     - 2.975
+     - 3.473
+   * - ``clk``
+     - slow
+     - SRAM
+     - 11
+     - 1.251
+     - 1.534
+     - 1.825
+   * - ``clk``
+     - fast
+     - registers
+     - 4,350
+     - 0.999
+     - 1.264
+     - 1.476
+   * - ``clk``
+     - fast
+     - SRAM
+     - 11
+     - 0.538
+     - 0.665
+     - 0.790
+   * - ``s_axil_aclk``
+     - slow
+     - registers
+     - 94
+     - 2.287
+     - 2.465
+     - 2.552
+   * - ``s_axil_aclk``
+     - fast
+     - registers
+     - 94
+     - 0.955
+     - 1.066
+     - 1.099
+
+.. list-table:: Power on the workload in mW at each grade (sign-off check power, run r21)
+   :header-rows: 1
+
+   * - Group
+     - 120 MHz
+     - 135 MHz
+   * - clock network
+     - 11.43
+     - 12.86
+   * - registers
+     - 15.01
+     - 16.89
+   * - combinational logic
+     - 9.72
+     - 10.93
+   * - SRAM macros
+     - 10.86
+     - 12.22
+   * - total
+     - 47.02
+     - 52.90
+   * - budget
+     - 48
+     - 54
+
+The grades take the same energy for the workload (18.76 µJ), so the power scales with the clock. The power by unit at both grades is in ``runs/r21-candidate.rst``.
 
 Release 2.0
 -----------
@@ -166,7 +323,7 @@ The macro's static IR-drop limit of 3% per rail is its own share, measured from 
 Clocks
 ------
 
-``clk`` is the 120 MHz core clock. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``. It must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The SDC of both modes sets that window as a source latency of 0.5 ns, its middle, with its half width of 0.5 ns added to the uncertainty of every path between the two clocks, so the macro's timing between the two clocks is closed across the whole window and nowhere outside it. The window is the same edge for every ``s_axil_aclk`` register, the chip's AXI4-Lite master included, so paths from ``s_axil_aclk`` to ``s_axil_aclk`` carry no part of it. There is no synchronizer between them.
+``clk`` is the core clock, at 120 MHz or at 135 MHz by grade. ``s_axil_aclk`` must be ``clk`` divided by two in the chip's clock unit, rising with every other rising edge of ``clk``. It must reach the macro's pin 0 to 1.0 ns after the ``clk`` edge that it is aligned with, at every corner. The SDC of both modes sets that window as a source latency of 0.5 ns, its middle, with its half width of 0.5 ns added to the uncertainty of every path between the two clocks, so the macro's timing between the two clocks is closed across the whole window and nowhere outside it. The window is the same edge for every ``s_axil_aclk`` register, the chip's AXI4-Lite master included, so paths from ``s_axil_aclk`` to ``s_axil_aclk`` carry no part of it. There is no synchronizer between them.
 
 The table gives the insertion delay from each clock pin to the macro's registers and SRAM clock pins, with the 5% late derate of sign-off. The SRAM clock pins are clocked well ahead of the registers on purpose, to give the SRAM read paths time. The port budgets of the SDC count from the mean register arrival, so the chip's tree should deliver each clock to the macro's pin early by about the mean register insertion, which balances the macro's registers with the chip's own. The Liberty models carry the same trees as minimum and maximum clock-tree-path arcs, without the derate, and the chip applies its own 5% early and late derate to them.
 
@@ -399,9 +556,10 @@ The power budget is 48 mW on this workload. Most of the saving is in the FFT's d
 What sign-off leaves unchecked
 ------------------------------
 
-Release 2.0 (run r18) passed every sign-off check and the project's own checks, but these were not checked and are left to the chip:
+Release 3.0 (run r21) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;
 * dynamic IR drop, since only static drop was computed, with ideal supplies at the assumed feed points;
-* glitch power, as above.
+* glitch power, as above;
+* the SRAMs' cycle time at 7.407 ns, for which the kit gives no figure, beyond the clock pulse width that sign-off checks.

@@ -26,8 +26,64 @@ Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is
      - 7fe1946
      - r18
      - power from 56.3 to 47.6 mW on the workload, batch field in the base RTL
+   * - 3.0
+     - after 06f0923
+     - r21 (candidate)
+     - one layout signed off at 120 MHz and at 135 MHz
 
 Release 1.2 is still rebuilt from its commit with ``make release``, and run r14 was its sign-off. Its build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+
+Release 3.0
+-----------
+
+Release 3.0 is one routed database, one GDS and one LEF, signed off twice: at 120 MHz against the limits of release 2.0, power at most 48 mW included, and at 135 MHz (``clk`` at 7.407 ns, ``s_axil_aclk`` at 14.815 ns) against the limits of the faster grade, power at most 54 mW. A part that misses 135 MHz is sold at 120 MHz. The RTL, the ports, the cycle of every transfer, the arithmetic, the 27 cycles of the 28-cycle budget and the outline are release 2.0's, and the LEF is still release 1.2's. From a clean clone of 06f0923, which holds its RTL, flow and constraints, ``make release`` built the block to GDS once, ran both sign-off configurations and the own checks at both grades, and built and checked the views (run r21, ``runs/r21-candidate.rst``).
+
+Release 2.0's layout missed 7.407 ns by up to 0.47 ns on 83 endpoints (run r19). The misses were cells in the arithmetic stages, a hold delay cell on ``m_axis_tready``, and chains of rebuffer cells that timing repair had strung on the worst twiddle paths. Each was closed in the flow, measured at the clock-tree step before the next (run r20), after the plan had been reviewed (``doc/design_review.rst``, findings S1 to S6):
+
+* synthesis builds Booth multipliers and carry-save trees, mapped against 7.407 ns, which also made the netlist 8% smaller;
+* setup repair's rebuffer chains are removed before routing;
+* the clock gates' enable nets are repaired once the gates stand at the trunk ends;
+* no hold buffer goes on the nets of tight input ports in the tree step;
+* registers that the tree builder left on branch nets get a small buffer of their own, which was the cause of release 2.0's worst clock-pin slew;
+* the flow bounds paths from ``scan_en``, which no sign-off mode times, by the shift mode's 15 ns.
+
+The four mutant survivors that rested on a reading of the RTL now have a proof or a unit bench each (``tb/README.rst``).
+
+.. list-table:: Release 3.0 against release 2.0 (runs r18 and r21)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 at 120 MHz
+     - Release 3.0 at 120 MHz
+     - Release 3.0 at 135 MHz
+   * - Setup at the slow corner
+     - +0.454 ns
+     - +1.027 ns
+     - +0.260 ns
+   * - Hold, worst corner
+     - +0.056 ns
+     - +0.061 ns
+     - +0.061 ns
+   * - Power on the workload
+     - 47.62 mW
+     - 47.02 mW
+     - 52.90 mW
+   * - Cell area
+     - 709,187 µm²
+     - 664,323 µm²
+     - the same layout
+   * - Cells after synthesis
+     - 43,892
+     - 38,049
+     - the same layout
+   * - Utilization at the start
+     - 56.7%
+     - 54.4%
+     - the same layout
+   * - Clock-pin slew, typical corner
+     - 87.2 ps
+     - 74.7 ps
+     - 74.7 ps
 
 Release 2.0
 -----------

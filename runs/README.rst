@@ -186,3 +186,33 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 709,187
      - r18-release.rst
+   * - r19
+     - release 2.0's database of r17, sign-off's slack, clocks and electrical checks of ``pagosa_acq-135`` alone
+     - timing at 7.407 ns: 83 endpoints miss, split by unit, stage and path class
+     - −0.472
+     - −10.01
+     - +0.056
+     -
+     -
+     - 709,187
+     - r19-timing-cause.rst
+   * - r20
+     - RTL of 7fe1946, then the working checkout with each flow change in turn, committed as 2838093, 0fdae18 and 06f0923
+     - clock tree (placement parasitics, 7.407 ns) and placed power estimate at 120 MHz for each step; build c4 also to GDS with sign-off's slack, clocks and power at both grades (+0.166 ns at 7.407 ns, 46.87 and 52.73 mW)
+     - −0.047 (c4 at the tree)
+     - −0.21
+     - −0.149 (flow's own view)
+     - 0
+     -
+     - 545,217 (synthesis)
+     - r20-speed-changes.rst
+   * - r21
+     - clean clone of commit 06f0923 (release 3.0 candidate), ``make release SIGNOFF_FLAGS=--record``
+     - GDS, both sign-off configurations, own checks at both grades, views and view checks: SIGNOFF PASS at 120 MHz (47.02 mW) and at 135 MHz (52.90 mW), LEF equal to release 1.2's
+     - +1.027 (120), +0.260 (135)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 664,323
+     - r21-candidate.rst

@@ -67,4 +67,11 @@ What each step showed:
 
 One more data point came by accident. The new tree step ran once on release 2.0's own placement (its netlist and placement at 8.333 ns), because a power estimate's make call rebuilt that stage in the wrong folder. It removed 1,296 rebuffer cells in chains and ended at −0.263 ns, so the flow changes alone recover about 0.2 ns of the 0.47 ns, and the synthesis change the rest. That database was not used further, and release 2.0's routed database was not touched.
 
-c4 was then routed. At global route its functional worst path was −0.19 ns (``u_fft.u_tw3.product_ri_s1[11]``, as in c2), but the repair there spent itself on paths from ``scan_en`` into ``s_axil_aclk`` (−0.62 ns), which the two-period relaxation did not cover. No sign-off mode times a path that starts at ``scan_en``, because both hold it constant, so the flow now gives every such path the shift mode's 15 ns (``set_max_delay``) and keeps the shift paths that leaving ``scan_en`` free is for. A false path from ``scan_en`` was tried first, and the flow's own constraint check stopped the scan stage on 4,529 scan enable pins left unconstrained (the first start of run r21). The bound is the flow of the candidate run r21.
+c4 was then routed, and sign-off's slack, clocks and power checks alone ran on it at both grades:
+
+.. code-block:: text
+
+   pagosa_acq-135: figures: power_mw=52.726 period_ns=7.407 setup_slack_ns=0.16645 hold_slack_ns=0.049474
+   pagosa_acq:     figures: power_mw=46.868 period_ns=8.333 setup_slack_ns=1.0071 hold_slack_ns=0.049474
+
+No delay cell of its 1,341 stood on a path with less than 0.1 ns of setup at 7.407 ns (the nearest had +0.29 ns, ``scripts/runs/delay_cells.tcl`` on the sign-off layout), which answers finding S3 for this build. Up to routing c4 still had the two-period relaxation of ``scan_en`` into ``clk``, and its ECO step had the 15 ns bound described next. At global route its functional worst path was −0.19 ns (``u_fft.u_tw3.product_ri_s1[11]``, as in c2), but the repair there spent itself on paths from ``scan_en`` into ``s_axil_aclk`` (−0.62 ns), which the two-period relaxation did not cover. No sign-off mode times a path that starts at ``scan_en``, because both hold it constant, so the flow now gives every such path the shift mode's 15 ns (``set_max_delay``) and keeps the shift paths that leaving ``scan_en`` free is for. A false path from ``scan_en`` was tried first, and the flow's own constraint check stopped the scan stage on 4,529 scan enable pins left unconstrained (the first start of run r21). The bound is the flow of the candidate run r21.
