@@ -47,7 +47,7 @@ Release 2.0's layout missed 7.407 ns by up to 0.47 ns on 83 endpoints (run r19).
 * registers that the tree builder left on branch nets get a small buffer of their own, which was the cause of release 2.0's worst clock-pin slew;
 * the flow bounds paths from ``scan_en``, which no sign-off mode times, by the shift mode's 15 ns.
 
-The four mutant survivors that rested on a reading of the RTL now have a proof or a unit bench each (``tb/README.rst``).
+The four mutant survivors that rested on a reading of the RTL now have a proof or a unit bench each (``tb/README.rst``). The locked top bench's 12 runs pass on the RTL at 7.407 ns as well (``make bench-grade``, in CI), since sign-off runs them at 8.333 ns for both grades.
 
 .. list-table:: Release 3.0 against release 2.0 (runs r18 and r21)
    :header-rows: 1

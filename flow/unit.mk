@@ -108,3 +108,46 @@ formal-survivors-selftest:
 	$(call changed_copy,$(FORMAL_DIR)/selftest_report_idle,acq_report_out,acq_report_out_survivor)
 	$(call survivor_proof,$(FORMAL_DIR)/selftest_report_idle,acq_report_out,every_cycle,FAIL)
 	@echo "formal-survivors-selftest: every proof failed on its bad copy, as it must"
+
+# The locked top bench at the 135 MHz grade's period: every run of design.json on the RTL,
+# with +period_ns appended, which the bench reads ahead of the sign-off command's own.
+GRADE_BENCH ?= build/grade_bench
+GRADE_PERIOD_NS ?= 7.407
+GRADE_CASES ?= tests/cases
+GRADE_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'
+
+.PHONY: bench-grade bench-grade-selftest
+
+$(GRADE_BENCH)/obj/bench: $(RTL_FILES) tb/pagosa_acq_tb.sv
+	@rm -rf $(GRADE_BENCH)/obj
+	@mkdir -p $(GRADE_BENCH)/obj
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps -j 4 \
+	  --x-initial unique --x-assign unique --top-module pagosa_acq_tb -Itb --Mdir $(GRADE_BENCH)/obj -o bench \
+	  $(RTL_FILES) tb/pagosa_acq_tb.sv $(UNIT_MODELS) > $(GRADE_BENCH)/build.log 2>&1 \
+	  || { tail -20 $(GRADE_BENCH)/build.log; false; }
+
+bench-grade: $(GRADE_BENCH)/obj/bench
+	@failed=0; runs=0; \
+	while read -r run; do \
+	  runs=$$((runs + 1)); log=$(GRADE_BENCH)/run$$runs.log; \
+	  $(GRADE_BENCH)/obj/bench $$run +cases=$(GRADE_CASES) +period_ns=$(GRADE_PERIOD_NS) > $$log 2>&1 || true; \
+	  if grep -v '^- ' $$log | grep -v '^ *$$' | tail -1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass $$run"; \
+	  else echo "FAIL $$run, see $$log"; failed=$$((failed + 1)); fi; \
+	done < <($(GRADE_RUNS)); \
+	[ $$runs -gt 0 ] || { echo "bench-grade: no runs read from $(DESIGN_JSON)"; exit 1; }; \
+	echo "bench-grade: $$((runs - failed)) of $$runs runs passed at $(GRADE_PERIOD_NS) ns"; [ $$failed -eq 0 ]
+
+# The same runs on a copy of the cases with one expected word of the workload changed must fail.
+bench-grade-selftest: $(GRADE_BENCH)/obj/bench
+	@rm -rf $(GRADE_BENCH)/bad_cases
+	@cp -r $(GRADE_CASES) $(GRADE_BENCH)/bad_cases
+	@sed -i '0,/^[0-9a-fA-F]/s/^\([0-9a-fA-F]*\)[0-9a-fA-F]$$/\1x/' $(GRADE_BENCH)/bad_cases/workload/expect.hex
+	@sed -i '0,/x$$/s/x$$/0/' $(GRADE_BENCH)/bad_cases/workload/expect.hex
+	@if cmp -s $(GRADE_CASES)/workload/expect.hex $(GRADE_BENCH)/bad_cases/workload/expect.hex; then \
+	  echo "bench-grade-selftest: the damaged copy equals the cases"; exit 1; fi
+	@if $(MAKE) --no-print-directory bench-grade GRADE_CASES=$(GRADE_BENCH)/bad_cases > $(GRADE_BENCH)/selftest.log 2>&1; then \
+	  tail -3 $(GRADE_BENCH)/selftest.log; echo "bench-grade-selftest: the bench passed damaged cases"; exit 1; \
+	else \
+	  grep '^FAIL' $(GRADE_BENCH)/selftest.log | head -3; echo "bench-grade-selftest: the bench failed on damaged cases, as it must"; \
+	fi

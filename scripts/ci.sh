@@ -26,6 +26,10 @@ step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null 
 # Function: bench on the RTL, coverage and mutants
 step function signoff run signoff/pagosa_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# The top bench at the 135 MHz grade's period, which must also fail on damaged cases
+step bench_135 make bench-grade GRADE_BENCH=build/ci/grade_bench
+step bench_135_selftest make bench-grade-selftest GRADE_BENCH=build/ci/grade_bench
+
 # Unit benches and the ring delays' proof, which must also fail on a mutant
 step unit make unit UNIT=build/ci/unit
 step formal make formal FORMAL=build/ci/formal
