@@ -11,7 +11,7 @@ Views
 Release 3.0 and the speed grades
 --------------------------------
 
-Release 3.0 is one macro for two speed grades. The chip runs it at 120 MHz, as before, or at 135 MHz with ``s_axil_aclk`` at 67.5 MHz, still ``clk`` divided by two and still 0 to 1.0 ns behind its ``clk`` edge. Both grades were signed off on the same layout (run r21), so a part that misses 135 MHz can be sold at 120 MHz without another view. Every port transfer keeps its cycle, and the stream and register budgets stay in ns (3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*``, 7.5 ns for ``s_axil_*``), while the test and reset pins keep 40% of the period, which is 2.963 ns at 135 MHz.
+Release 3.0 is one macro for two speed grades. The chip runs it at 120 MHz, as before, or at 135 MHz with ``s_axil_aclk`` at 67.5 MHz, still ``clk`` divided by two and still 0 to 1.0 ns behind its ``clk`` edge. Both grades were signed off on the same layout (run r22, which repeated the candidate run r21 byte for byte), so a part that misses 135 MHz can be sold at 120 MHz without another view. Every port transfer keeps its cycle, and the stream and register budgets stay in ns (3.3 ns for ``s_axis_*``, 4.2 ns for ``m_axis_*``, 7.5 ns for ``s_axil_*``), while the test and reset pins keep 40% of the period, which is 2.963 ns at 135 MHz.
 
 .. list-table:: Views for each grade (run r21)
    :header-rows: 1
@@ -556,7 +556,7 @@ The power budget is 48 mW on this workload. Most of the saving is in the FFT's d
 What sign-off leaves unchecked
 ------------------------------
 
-Release 3.0 (run r21) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
+Release 3.0 (run r22) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;

@@ -27,16 +27,16 @@ Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is
      - r18
      - power from 56.3 to 47.6 mW on the workload, batch field in the base RTL
    * - 3.0
-     - after 06f0923
-     - r21 (candidate)
+     - 7ebe156
+     - r22
      - one layout signed off at 120 MHz and at 135 MHz
 
-Release 1.2 is still rebuilt from its commit with ``make release``, and run r14 was its sign-off. Its build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+Releases 1.2 and 2.0 are still rebuilt from their commits with ``make release``, and runs r14 and r18 were their sign-offs. The lock has since gained the 135 MHz grade's limits, which neither commit carries, so their sign-off now fails the lock check as well. Release 1.2's build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
 
 Release 3.0
 -----------
 
-Release 3.0 is one routed database, one GDS and one LEF, signed off twice: at 120 MHz against the limits of release 2.0, power at most 48 mW included, and at 135 MHz (``clk`` at 7.407 ns, ``s_axil_aclk`` at 14.815 ns) against the limits of the faster grade, power at most 54 mW. A part that misses 135 MHz is sold at 120 MHz. The RTL, the ports, the cycle of every transfer, the arithmetic, the 27 cycles of the 28-cycle budget and the outline are release 2.0's, and the LEF is still release 1.2's. From a clean clone of 06f0923, which holds its RTL, flow and constraints, ``make release`` built the block to GDS once, ran both sign-off configurations and the own checks at both grades, and built and checked the views (run r21, ``runs/r21-candidate.rst``).
+Release 3.0 is commit 7ebe156. It is one routed database, one GDS and one LEF, signed off twice: at 120 MHz against the limits of release 2.0, power at most 48 mW included, and at 135 MHz (``clk`` at 7.407 ns, ``s_axil_aclk`` at 14.815 ns) against the limits of the faster grade, power at most 54 mW. A part that misses 135 MHz is sold at 120 MHz. The RTL, the ports, the cycle of every transfer, the arithmetic, the 27 cycles of the 28-cycle budget and the outline are release 2.0's, and the LEF is still release 1.2's. From a clean clone of it, ``make release`` built the block to GDS once, ran both sign-off configurations and the own checks at both grades, and built and checked the views (run r22, ``runs/r22-release.rst``), repeating byte for byte the candidate run r21 on 06f0923 (``runs/r21-candidate.rst``).
 
 Release 2.0's layout missed 7.407 ns by up to 0.47 ns on 83 endpoints (run r19). The misses were cells in the arithmetic stages, a hold delay cell on ``m_axis_tready``, and chains of rebuffer cells that timing repair had strung on the worst twiddle paths. Each was closed in the flow, measured at the clock-tree step before the next (run r20), after the plan had been reviewed (``doc/design_review.rst``, findings S1 to S6):
 

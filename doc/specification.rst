@@ -215,7 +215,7 @@ The faster grade changes no RTL, no stage and no latency. Timing of release 2.0'
      - the flow times the paths that start at ``scan_en`` against the shift mode's 15 ns, since no sign-off mode times them (both hold ``scan_en`` constant), and keeps the shift paths that its freedom is for
      - none on signed-off paths, and less upsizing of the scan-enable tree
 
-Every other unit had at least 0.1 ns to spare at 7.407 ns on release 2.0, SRAM reads included (0.79 ns on the code banks' DOUT registers), because every DOUT pin goes straight into a flop and the SRAM clocks come early. The AXI4-Lite paths have 7.3 ns inside the block at 67.5 MHz. Hold does not depend on the period, but the clock tree is rebuilt, so it is judged again at the fast corner.
+Every other unit had at least 0.1 ns to spare at 7.407 ns on release 2.0, SRAM reads included (0.79 ns on the code banks' DOUT registers), because every DOUT pin goes straight into a flop and the SRAM clocks come early. The AXI4-Lite paths have 7.3 ns inside the block at 67.5 MHz. Hold does not depend on the period, but the clock tree is rebuilt, so it is judged again at the fast corner. Run r20 measured each change at the clock-tree step, and the layout closed at +0.260 ns at 7.407 ns (run r21).
 
 Clock gating
 ------------

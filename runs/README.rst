@@ -216,3 +216,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 664,323
      - r21-candidate.rst
+   * - r22
+     - clean clone of commit 7ebe156 (release 3.0)
+     - GDS, both sign-off configurations, own checks at both grades, views and view checks: SIGNOFF PASS at 120 MHz (47.02 mW) and at 135 MHz (52.90 mW) with the record check; DEF byte for byte r21's
+     - +1.027 (120), +0.260 (135)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 664,323
+     - r22-release.rst
