@@ -34,6 +34,10 @@ module pagosa_acq_bank_reset_tb;
   logic [1:0]  s_axil_rresp;
   logic        s_axil_rvalid;
   logic        s_axil_rready = 1'b0;
+  logic        m_axis_tready = 1'b1;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
 
   // s_axil_aclk rises 0.5 ns after every other clk rise
@@ -46,41 +50,7 @@ module pagosa_acq_bank_reset_tb;
     end
   end
 
-  pagosa_acq dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .s_axil_aclk    (s_axil_aclk),
-    .s_axil_aresetn (s_axil_aresetn),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tready  (s_axis_tready),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tready  (1'b1),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (12'd0),
-    .scan_out       (scan_out)
-  );
+  pagosa_acq dut (.*);
 
   // With the engine idle the read word of the code banks comes from the
   // DOUT pin register of u_code0, so it shows whether that bank was reset.
