@@ -118,7 +118,7 @@ Release 1.2
 
 Release 1.2 puts the batch number, (u div 4) mod 64, into bits 47:42 of every report beat (``doc/interface.rst``, section Report stream). Nothing else changed at the ports, in the register map or in the cycle of any beat. The field is taken from bits 7:2 of the report unit's user count. That count equals u while user u's report is sent, because a report is copied only after the previous one has been counted.
 
-We built it as a functional ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stayed as they were:
+It was built as a functional ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stayed as they were:
 
 * ``eco/batch_number.patch`` changed the report unit, the model, the bench and the test cases, and added a unit bench of the report unit that takes the field past its wrap. ``make`` applied it to a copy in ``build/pagosa_acq_eco/src``.
 * ``make eco-route`` synthesized the patched RTL with the flow's own script, and ``eco/cone.py`` found what it adds to the release netlist, 6 registers and 16 gates (registers matched by name, logic by structure). ``eco/eco.tcl`` put that into the routed database. Every cell of release 1.1 stayed where it was, the new flops joined scan chain 10 and were hung on a new clock leaf, the six tie cells that drove the field were removed, and only the touched nets were routed again.

@@ -268,12 +268,69 @@ Scan
 
 Every flop is a scan flop. There are twelve chains, eleven on ``clk`` and one on ``s_axil_aclk``, stitched by placement and balanced, so that no chain exceeds 500 flops at depth 32 and a shift takes under 10 µs at 50 MHz. No chain ends on a synchronizer's first stage. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 50 MHz from the tester.
 
+The tester changes ``scan_en`` and ``test_mode`` only while both clocks are stopped, at least one shift period (20 ns) after the last edge of either clock and before the next. No path from ``scan_en`` therefore needs a hold check, and the layout flow repairs none, where up to release 3.0 it put about 35 delay cells on the paths into ``s_axil_aclk``. The flow bounds those paths by 15 ns, so that the scan enable settles within a shift period. Neither sign-off mode times them, because both hold ``scan_en`` constant.
+
 Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle at 56% starting utilization. Starting utilization counts the scanned netlist after tie insertion and before any repair, plus the macros, over the core. The frozen netlist has 568,330 µm² of standard cells after scan replacement and 702,762 µm² of macros, so the core needs 1,271,092 / 0.56 = 2,269,807 µm², which is 1,845 × 1,230 µm at 1.5:1. Rounded to the rows and sites and with the core 4.8 µm and 3.78 µm inside the die, the die is 1,860.00 × 1,239.84 µm and the core 1,850.40 × 1,232.28 µm, at 55.7%. The outline is fixed from RTL freeze on and never grows. Release 2.0 keeps it, and its netlist, with the clock gates and ring read logic of the power changes, fills 56.7% of the same core at the start.
 
 The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the west edge (R90, pins east) beside the stream pins. The two delay lines ``u_dl128`` and ``u_dl64`` lie along the south edge (MX, pins north) under FFT stages 1 and 2, with the clock and reset pins between them. ``u_code0``, ``u_sbuf`` and ``u_code1`` lie along the north edge (R0, pins south), where the code multiply reads them, and ``u_plane`` stands on the east edge (R270, pins west) beside the fold, the sorter and the report pins. The AXI4-Lite pins are on the north edge beside ``u_code1``, and the scan and test pins at the south-west corner. Every macro keeps a 40 µm halo, and soft blockages close the channel mouths between macros, since the placer otherwise packs logic there and global routing overflows. The logic region between the macro rows is about 1,450 × 810 µm. The floorplan script places every macro and pin by query and by rule from the outline, so a changed outline moves them.
+
+Spare cells
+-----------
+
+The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a 9 × 6 grid over the core (tiles of 205.6 × 205.4 µm). A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. On release 3.0's global placement this gives 41 groups and 741 cells, 1.8% of the 40,082 cells of the routed block without fill, and 9,043 µm², which adds 0.40 points to the starting utilization (run r23).
+
+Every kind comes from the cells that the design already uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Kind
+     - Cell
+     - In a group
+     - Typical use
+   * - scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 1
+     - a new state or sticky bit
+   * - nand2, nor2, inverter
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+     - decodes, polarity
+   * - and2, or2, xor2, mux2
+     - sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_mux2_1
+     - 1 each
+     - gating, a changed sum bit (xnor2 is the xor2 and an inverter), a select
+   * - a21oi, o21ai
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - a set or clear term in front of a flop
+   * - buffer
+     - sg13g2_buf_4
+     - 1
+     - a net longer than a group's reach
+   * - tie low, tie high
+     - sg13g2_tielo, sg13g2_tiehi
+     - 2 each
+     - the group's own inputs, and constants for a fix
+
+A group is 29.3 × 7.56 µm on two rows. Groups within 210 µm of a register on ``s_axil_aclk`` carry a second flop on that clock (37.4 µm wide), so that a fix in the register bank has a flop on the bank's own clock. On release 3.0's placement these are three groups, the one in the north-east corner beside ``u_regs`` and the report ports and two under ``u_sbuf``, where the host side of the code banks is placed.
+
+Every register lies within 210 µm of a group's centre, measured as the sum of the x and y distances from the register's centre, and so does every point of the channels 45 µm outside each macro. On release 3.0's placement the farthest register is 204.8 µm from its group and the farthest channel point 205.9 µm (run r23). A check on the routed database holds both to 210 µm.
+
+Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps one load free under the kit's fanout limit of 8. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
+
+The spare flops are built for a fix that must keep full scan, a balanced clock and the core reset while changing only metal.
+
+* The clock pin is on the tree. A flop joins the free branch of ``clk`` (or of ``s_axil_aclk``), and the tree builder gives it a leaf like any other register. A tied clock would save the flop's clock power, estimated at 5 µW at 135 MHz, but a fix would then have to reach a leaf buffer in metal, and the leaves already drive up to the fanout limit and were balanced without the new load.
+* The reset pin is on the core reset tree (the register reset for ``s_axil_aclk``), at the nearest reset net with room under the fanout limit, so that recovery and removal of the spare are timed from the start.
+* The scan enable comes from the nearest scan-enable net, and the scan stage stitches the flop into a chain with the rest. A fix that uses the flop changes only its D and its Q loads, and the chain still passes through it, so scan coverage is kept without restitching.
+* D is tied low, so in function the flop holds 0 and its Q never toggles.
+
+Spares are created after global placement. Gates and ties are placed FIRM, and the legalizer moves the logic out of their way. Flops stay movable, because repair may size one up (a flop on the ``s_axil_aclk`` scan chain became sg13g2_sdfrbpq_2 in run r23). Their instances are named ``spare_g``\ *NN*\ ``_``\ *kind* (``spare_g07_nand2_1``, ``spare_g36_dff_aclk``), and their tie nets ``spare_g``\ *NN*\ ``_tielo_0_net`` and so on. A spare is free while every input sits on its group's tie nets and no output has a load.
 
 Power grid
 ----------

@@ -1,4 +1,4 @@
-# Feed points for the IR-drop check, where the chip's TopMetal2 crosses our straps
+# Feed points for the IR-drop check, where the chip's TopMetal2 crosses the block's straps
 source flow/settings.tcl
 set database $::env(DATABASE)
 set output $::env(SOURCES)

@@ -1,6 +1,6 @@
 // Frame sequencer.
-// We run each user as 18 frames of 256 positions (FA, FB, then IA(d) and IB(d)
-// for d = 0, +1, -1, +2, -2, +3, -3, -4) and drive the buffer reads for them.
+// Each user runs as 18 frames of 256 positions (FA, FB, then IA(d) and IB(d)
+// for d = 0, +1, -1, +2, -2, +3, -3, -4), and the unit drives their buffer reads.
 // Every later event (FFT input, spectrum write, fold, report) sits at a fixed
 // offset from the frame-start edge, so the only decisions taken here are when
 // FA and FB of a user may start.

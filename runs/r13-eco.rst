@@ -8,7 +8,7 @@ Estimate before the first ECO run
 
 The cone finder, run on the patched synthesis and the release netlist, gave six new registers (``u_report.tdata_q[47:42]``) and 16 gates in their fan-in, with every other register of the report unit left as it is. The synthesis restructured the report unit's logic round the change, so 59 register inputs there match the release only in function, and sign-off's equivalence check decides them. A dry run of the stage's edits on the release database, stopped before placement, added a buffer at each of the six ports, two tap buffers (the core reset and the beat-load enable, whose nearby nets have no free load) and one clock leaf buffer (the leaves near the report ports hold 8 registers each), and released six tie cells.
 
-From that we set the ECO's own goals before its first run:
+From that dry run, the ECO's own goals were set before its first run:
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ Run r15 is the sign-off power check alone (``signoff run signoff/pagosa_acq-eco.
    figures: power_mw=56.268 internal_power_mw=43.156 switching_power_mw=13.102 clock_power_mw=12.674
      sequential_power_mw=22.732 combinational_power_mw=9.8957 macro_power_mw=10.966
 
-We then split the power by unit and by group with ``scripts/runs/power_dump.tcl``, which loads the same netlist, parasitics and activity, and ``scripts/runs/power_breakdown.py``. A register's clock-pin power is read with every other pin of every register held still, and the rest of its power is counted as data. Combinational cells go to the unit of the nearest register or SRAM through the nets, and each clock branch's power is shared out among units by their sinks. The whole table is in ``r15-power-cause.txt``. The lines that decided the plan:
+The power was then split by unit and by group with ``scripts/runs/power_dump.tcl``, which loads the same netlist, parasitics and activity, and ``scripts/runs/power_breakdown.py``. A register's clock-pin power is read with every other pin of every register held still, and the rest of its power is counted as data. Combinational cells go to the unit of the nearest register or SRAM through the nets, and each clock branch's power is shared out among units by their sinks. The whole table is in ``r15-power-cause.txt``. The lines that decided the plan:
 
 .. code-block:: text
 

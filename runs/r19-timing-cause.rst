@@ -14,7 +14,7 @@ Run r19 timed release 2.0's routed database (run r17's, which r18 repeated byte 
 
 Hold, the electrical limits and the clock checks pass as they are: hold does not depend on the period, and the port registers stay within 0.34 ns of their mean, against 0.5 ns. The stage-slack table at 7.407 ns (``make stage-slack`` with ``CLK_PERIOD_NS=7.407``) has 13 stages below zero.
 
-We sorted the failing endpoints with ``scripts/runs/timing_cause.tcl``, which reads the sign-off run's layout and slow-corner parasitics, classes each endpoint below a margin by unit, stage and path (arithmetic inside a stage, SRAM access, port, clock-gate enable, control and enable fanout, ring read or write), and splits the worst path of each unit and stage into launch and capture clock, clock-to-output, cells, wires, setup and derates. The derate figure is the slack with every derate set to 1.0, less the slack as timed. ``r19-timing-cause.txt`` holds the table at a margin of 0. These are its main lines (ns):
+The failing endpoints were sorted with ``scripts/runs/timing_cause.tcl``, which reads the sign-off run's layout and slow-corner parasitics, classes each endpoint below a margin by unit, stage and path (arithmetic inside a stage, SRAM access, port, clock-gate enable, control and enable fanout, ring read or write), and splits the worst path of each unit and stage into launch and capture clock, clock-to-output, cells, wires, setup and derates. The derate figure is the slack with every derate set to 1.0, less the slack as timed. ``r19-timing-cause.txt`` holds the table at a margin of 0. These are its main lines (ns):
 
 .. code-block:: text
 

@@ -68,7 +68,7 @@ The worst setup path at 7.407 ns is ``u_fft.u_bf7.out_re[1]`` to ``u_fft.u_bf8.o
 Power by unit
 -------------
 
-We split both sign-off power runs with ``scripts/runs/power_dump.tcl`` and ``scripts/runs/power_breakdown.py`` on the sign-off layout, its typical-corner parasitics and each grade's workload activity (46.81 and 52.67 mW, 0.2 mW under sign-off's figures, as on release 2.0), and compared them with release 2.0's table by ``scripts/runs/power_compare.py``. In brackets is each unit's share of the clock branches it hangs on:
+Both sign-off power runs were split with ``scripts/runs/power_dump.tcl`` and ``scripts/runs/power_breakdown.py`` on the sign-off layout, its typical-corner parasitics and each grade's workload activity (46.81 and 52.67 mW, 0.2 mW under sign-off's figures, as on release 2.0), and compared them with release 2.0's table by ``scripts/runs/power_compare.py``. In brackets is each unit's share of the clock branches it hangs on:
 
 .. code-block:: text
 
