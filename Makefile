@@ -79,7 +79,7 @@ $(B)/3_pdn.odb: $(STAMPS)/pdn
 	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
 $(STAMPS)/gplace: $(B)/3_pdn.odb FORCE
-	$(call digest,$< $(FLOW_COMMON) flow/gplace.tcl,Scan)
+	$(call digest,$< $(FLOW_COMMON) flow/gplace.tcl flow/spares.tcl,Scan)
 
 $(B)/4_1_gplace.odb: $(STAMPS)/gplace
 	$(call run,$(OPENROAD) flow/gplace.tcl,4_1_gplace)

@@ -503,7 +503,7 @@ Some pins have no arc. The constant bits of ``m_axis_tdata`` (39:38 and 63:53, a
 Scan
 ----
 
-Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. The tester shifts with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 MHz, with ``s_axil_aclk`` in the same window behind ``clk`` as in functional operation. The shift SDC gives every port a budget of 5 ns. The Liberty models cover only the functional mode, so the chip's scan timing must use the netlist, the SPEF and the shift SDC.
+Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. The tester shifts with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 MHz, with ``s_axil_aclk`` in the same window behind ``clk`` as in functional operation. The shift SDC gives every port a budget of 5 ns. The Liberty models cover only the functional mode, so the chip's scan timing must use the netlist, the SPEF and the shift SDC. The tester must change ``scan_en`` and ``test_mode`` only while both clocks are stopped, at least 20 ns after the last edge of either clock and before the next. From release 3.1 the block has no hold delay on ``scan_en``, and its paths settle within 15 ns.
 
 .. list-table:: Scan chains (run r10, scan-shift check of the project's own checks)
    :header-rows: 1

@@ -58,7 +58,9 @@ check outline {
 }
 
 # Starting utilization: cells and macros of the floorplan checkpoint, which holds the
-# scanned netlist with ties and before repair, over the core of this database.
+# scanned netlist with ties and before repair, over the core of this database, without
+# and with the spare cells that the placed database adds. Both stay in the sizing band,
+# which the frozen core no longer sets but still holds.
 check utilization {
   set start_file [expr {[info exists ::env(START_DATABASE)] ? $::env(START_DATABASE) : "[file dirname $database]/2_floorplan.odb"}]
   set start [odb::dbDatabase_create]
@@ -69,15 +71,22 @@ check utilization {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
   }
-  set utilization [expr {$area / ($core_width * $core_height)}]
-  set figure "[format %.2f [expr {100 * $utilization}]]% at the floorplan"
-  if {[llength $frozen_core]} {
-    # The outline check holds the frozen core, and a later netlist fills it as it does.
-    result utilization 1 "$figure, on the frozen core, reported only"
-  } else {
-    result utilization [expr {$utilization <= $core_utilization + 0.001 && $utilization >= $core_utilization - 0.02}] \
-      "$figure, target [format %.1f [expr {100 * $core_utilization}]]%"
+  set spare_area 0.0
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr spares
   }
+  set core_area [expr {$core_width * $core_height}]
+  set without [expr {$area / $core_area}]
+  set with [expr {($area + $spare_area) / $core_area}]
+  set low [expr {$core_utilization - 0.02}]
+  set high [expr {$core_utilization + 0.001}]
+  result utilization [expr {$without >= $low && $with <= $high}] \
+    "[format %.2f [expr {100 * $without}]]% at the floorplan, [format %.2f [expr {100 * $with}]]% with $spares spare cells\
+ ([format %.0f $spare_area] um2), band [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]]%"
 }
 
 # Macros: one instance for each plan entry, on its edge, in its orientation, on the grid

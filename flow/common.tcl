@@ -63,8 +63,12 @@ proc read_constraints {} {
   # vain. Sign-off never times them, since both modes hold scan_en constant, so the
   # flow gives them the shift mode's 15 ns instead. Dropping them left the scan enable
   # pins unconstrained, which the flow's own constraint check stops on.
+  # The tester changes scan_en only while both clocks are stopped, a shift period or more
+  # from any edge, so those paths need no hold repair. Repair put about 35 delay cells on
+  # them into s_axil_aclk, whose window makes that clock late against the port.
   if {$::scan_pins_free} {
     set_max_delay 15.0 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
   }
   source $platform_dir/setRC.tcl
   corner_parasitics

@@ -6,6 +6,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 global_connect
+source flow/spares.tcl
 
 # The timing-driven passes leave their buffers where they were made, some of them over
 # macros. Legalizing here gives the scan stitch and the checks a legal placement.

@@ -103,6 +103,35 @@ set cap_margin 20
 set setup_margin 0.0
 set max_buffer_percent 20
 
+# Spare cells
+# One group a tile of the grid, placed within spare_shift of the tile's centre and
+# spare_keepout clear of blockages, macros and other groups
+set spare_pitch {205.6 205.4}
+set spare_shift 100.0
+set spare_keepout 2.0
+set spare_reach 210.0
+set spare_tie_loads 7
+set spare_group {
+  dff     sg13g2_sdfrbpq_1
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0  sg13g2_nor2_1
+  nor2_1  sg13g2_nor2_1
+  inv_0   sg13g2_inv_1
+  inv_1   sg13g2_inv_1
+  and2    sg13g2_and2_1
+  or2     sg13g2_or2_1
+  xor2    sg13g2_xor2_1
+  mux2    sg13g2_mux2_1
+  a21oi   sg13g2_a21oi_1
+  o21ai   sg13g2_o21ai_1
+  buf     sg13g2_buf_4
+  tielo_0 sg13g2_tielo
+  tielo_1 sg13g2_tielo
+  tiehi_0 sg13g2_tiehi
+  tiehi_1 sg13g2_tiehi
+}
+
 # Scan
 set scan_chains 12
 set scan_chains_axil 1

@@ -11,6 +11,8 @@ SUBUNIT_PARENTS = ("u_fft", "u_code_mult", "u_fold", "u_code_banks")
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     parts = re.split(r"[\[$]", name)[0].split(".")
     if parts[0] in SUBUNIT_PARENTS and len(parts) > 2 and parts[1].startswith("u_"):
         return ".".join(parts[:2])
@@ -119,9 +121,14 @@ def main():
     # nets, clock nets and nets of more than 32 pins left out
     unit = {}
     frontier = collections.deque()
+    # Spare cells keep their own unit and lend it to no neighbour.
+    for name in power:
+        if name.startswith("spare_"):
+            unit[name] = "spares"
     for name in registers | macros:
         unit[name] = unit_of(name)
-        frontier.append(name)
+        if unit[name] != "spares":
+            frontier.append(name)
     usable = {net for net, pins in nets.items() if len(pins) <= 33}
     clock_nets = {net for name in clocks for net in touches[name]}
     members = {net: [key(inst) for inst, _, _ in pins] for net, pins in nets.items()}
