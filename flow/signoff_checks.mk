@@ -189,6 +189,25 @@ selftest-gate-latency: $(SELFTEST)/no_tvalid.v $(CHECKS)/models/sg13g2_liberty.v
 	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) --period-ns $(CHECKS_PERIOD_NS) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
 
+# Multiplier product registers against the RTL, for the compare points that the sign-off
+# command's RTL check leaves undecided
+OWN_CHECKS += multiplier-cones
+CHECKS_POINTS ?= $(CHECKS_SIGNOFF)/rtl/points.txt
+DAMAGED_PRODUCT ?= u_fft.u_tw3.product_rr_s1[12]
+MULTIPLIER_CONES = python3 scripts/checks/multiplier_cones.py --top $(DESIGN) --liberty $(KIT_TYPICAL_LIB) \
+  --rtl rtl --points $(CHECKS_POINTS) --jobs 4 --timeout $(CHECKS_TIMEOUT)
+.PHONY: multiplier-cones selftest-multiplier-cones
+
+multiplier-cones: $(CHECKS_NETLIST)
+	$(call own_check,multiplier_cones,$(CHECKS),$(MULTIPLIER_CONES) --netlist $(CHECKS_NETLIST) --out $(CHECKS))
+
+$(SELFTEST)/damaged_product.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	python3 $(BAD_INPUTS)/damage_product_cone.py --netlist $< --register '$(DAMAGED_PRODUCT)' --out $@
+
+selftest-multiplier-cones: $(SELFTEST)/damaged_product.v
+	$(call own_check,multiplier_cones,$(SELFTEST),$(MULTIPLIER_CONES) --netlist $(SELFTEST)/damaged_product.v --out $(SELFTEST))
+
 # Power estimate of the placed block with the clock tree, on the workload. The activity is
 # the sign-off command's own workload run on this netlist: its power check stops at
 # extraction on a database without wires, after the activity is written. Wires are
