@@ -253,6 +253,7 @@ signoff: $(B)/6_final.gds
 	exit $$status
 
 include flow/signoff_checks.mk
+include flow/spares.mk
 include flow/unit.mk
 
 # Release: sign-off at both grades, then the hand-off views and their checks
