@@ -255,3 +255,75 @@ The 135 MHz grade (specification, section Speed grades) was reviewed against the
 The review worked these cases through and found them sound. The synthesis change only remaps the products and the sums inside them. The product registers (``*_s1`` in the twiddle stages, ``*_s2`` in the code multiply and ``*_sq_s5`` in the fold) remain the boundary, and rounding and saturation remain in the next stage. Bit-exactness therefore depends only on the netlist being equivalent to the RTL, which sign-off's ``equiv`` check and the bench's ``clip`` case cover. No register moves, so the latency stays at 27 of the 28 cycles, the zero-Doppler hazard keeps its 11 cycles, a user takes 4,608 cycles and a batch 18,863 cycles (34.13 µs against 38.40 µs a user, 12.5% more users each second). The periods of 7.407 and 14.814 ns are 0.4 and 0.8 ps shorter than 135 and 67.5 MHz, which is on the safe side, and the 40% budgets come to 2.963 ns. On the AXI4-Lite interface at 14.814 ns, the inputs have +4.22 ns and the outputs +5.91 ns. The crossings have +0.95 ns from ``clk`` (``u_stream.short_count_q[1]`` to ``u_regs.rdata_q[1]``) and +1.06 ns from ``s_axil_aclk`` (the write gate enable of ``u_code1``), against +1.87 and +1.99 ns at 120 MHz. Both ends of the 1.0 ns window are covered by the source latency and the uncertainty between the clocks, and hold across the crossings is +0.16 ns at the fast corner at either period. All 84 clock gates meet their enable setup at 7.407 ns, with the worst at +0.385 ns (``u_stream.u_ibuf.u_cg_write``). That path runs from the core reset synchronizer through the delay cell ``hold15876``, which removal needs (+0.30 ns at the fast corner). Gate hold is at least +0.183 ns, and the worst enable slew is 0.84 ns (``u_stream.u_ibuf.u_cg_read``, 681 µm from its driver). The ring reads through the AND-OR have +1.778 ns (``u_dl32``), the pointers at least +4.05 ns, and entry hold is at least +0.086 ns at the fast corner. SRAM pin setup is at least +4.41 ns, pin hold at least +0.069 ns (``u_dl64`` DIN) and clock pulse width +3.26 ns. Hold at the fast corner is +0.056 ns on the release, with 92 endpoints under 0.1 ns, and none of it depends on the period. Judging hold again on the new tree, as the plan says, is enough. ``s_axis_tvalid`` has +0.485 ns at 7.407 ns, with no delay cell and +0.326 ns of hold, outputs have at least +1.98 ns, the ``rst_n`` bound +0.594 ns and port skew is 0.342 ns. With ``scan_en`` free, the flow's miss at 7.407 ns is −0.25 ns at the SCE pin of ``u_stream.u_ibuf.u_cg_dout``. It comes from the gate's early clock rather than from the tree (1.9 ns from the port), and sign-off holds ``scan_en`` constant in both modes, so the two-period budget changes no signed-off path. Static IR drop scales from 0.083% to about 0.093%.
 
 Some items could not be checked here. The first placed run at 7.407 ns that the plan quotes (−0.26 ns on gate enables, 2.5 ns of slew) is not in the database, and on the release the worst enable slew is 0.84 ns. The area, power and equivalence of the Booth netlist and the claimed gain of 0.4 to 0.6 ns were not checked, since that netlist was not available. The SRAM Liberty views give no minimum period (only a 0.4 ns minimum pulse width), and nothing here checks the macros' cycle time at 7.407 ns. Glitch power, electromigration at the currents of 135 MHz and whether the bench can run at 7.407 ns were not checked either.
+
+Findings on the spare-cell plan
+-------------------------------
+
+The spare-cell plan of release 3.1 (specification, section Spare cells, in the form of commit a0062d7) was reviewed with only the specification, the plan's 41 group sites on release 3.0's global placement and release 3.0's routed database with its sign-off parasitics. Three fixes were worked through it, each to be made later from spares and metal alone, and none was built. Spare cells were created at the group centres in a scratch timing session at 7.407 ns, with each new or longer net given the wire load of its Manhattan length, so the slacks after each fix are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 26 12
+
+   * - Fix
+     - Spares (plan of a0062d7)
+     - Distance
+     - Timing at 7.407 ns, estimated
+     - Verdict
+   * - sticky STATUS bit 4, ``REPORT_STALL``, set by ``m_axis_tvalid`` high and ``m_axis_tready`` low and read through the AXI4-Lite read word
+     - flop, and2 and or2 of the group nearest the report registers, a21oi and inverter of the group beside ``u_regs``
+     - 153 to 175 µm to the report registers, 41 to 209 µm on the read side
+     - the tightest input path (``m_axis_tready`` to ``u_report.tdata_q[6]``) from +0.281 to −0.016 ns with a tap on the tready net, read data bit 4 from +2.387 to +1.789 ns, hold at the read register +0.230 ns
+     - passes only with a tap on the input pin itself (finding P1)
+   * - one gate in the rounding of ``u_fft.u_bf3`` (``out_re[0]``)
+     - xor2 of the group over the third butterfly
+     - 162 to 183 µm
+     - +4.358 to +2.959 ns, hold +0.359 ns
+     - passes
+   * - one state decode of ``u_sequencer`` (``frame_q == 17`` in ``user_done``, with a second condition)
+     - and2 of the group beside the sequencer
+     - 34 to 46 µm
+     - +2.326 to +1.998 ns, hold +0.482 ns
+     - passes
+
+For the status bit the netlist already holds the decode of the STATUS address, but every input of the bit-4 read mux is in use, so the new term takes two spare gates ahead of the read path's three hold delay cells. The crossing into ``s_axil_aclk`` is timed like the other status bits, with the 0.75 and 0.55 ns of uncertainty between the clocks. Routing use in 20 µm bins stays under 0.21 of the tracks on every route of the three fixes, against a median of 0.14 over the logic area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - Every net derived from ``m_axis_tready`` lies 141 to 175 µm from the nearest group. Tapping the existing tready net with that group's and2 adds about 36 fF and takes the block's tightest input path (``m_axis_tready`` to ``u_report.tdata_q[6]``) from +0.281 to −0.016 ns at the slow corner. A tap on the input pin itself keeps +0.173 ns but adds a second load to the pin, which changes the hand-off Liberty. The group that the plan puts beside the report ports is 229 µm from ``u_report.tvalid_q``.
+     - medium
+     - A group now stands at the middle of the registers at the ``m_axis_`` ports, with a flop on ``clk`` (``spare_anchors`` in ``flow/settings.tcl``).
+     - Run r24 (the group's distance from the tready nets) and the reach check of the release run.
+   * - P2
+     - No spare kind is a delay cell, while each path from ``clk`` into ``u_regs.rdata_q`` carries three sg13g2_dlygate4sd3_1 cells against 0.55 ns of hold uncertainty, with +0.204 ns of hold left. A fix term that enters after them would miss hold by about 0.29 ns, with no spare to mend it.
+     - medium
+     - Every group now carries one sg13g2_dlygate4sd3_1.
+     - Run r24 and the spare inventory of the release run.
+   * - P3
+     - The scan pin pocket is a placement blockage at global placement, so its tile gets no group. The routed block has 28 logic cells there, the scan and test pin buffers, and 27 of them lie beyond 210 µm of every group, up to 464 µm. The plan's check looks only at registers and channel points.
+     - low
+     - None. The pocket is a fence for those buffers, surrounded by the halos of ``u_ibuf`` and ``u_dl128``, so a group placed there would sit inside the fence or more than 100 µm from the tile, and a fix of the test pin buffering is not one that spare logic serves. The plan now names the pocket as left out.
+     - The reach check, which leaves the pocket's points out by name.
+   * - P4
+     - The groups under ``u_sbuf`` took a flop on ``s_axil_aclk`` only because the register reset synchronizer lies within 210 µm of them, not the host side of the code banks, whose logic is on ``clk``. The group in the north-east corner alone reaches 92 of the 94 registers on ``s_axil_aclk``.
+     - low
+     - A group now takes a flop on ``s_axil_aclk`` only with eight or more such registers in reach, which leaves the north-east group alone, and the plan's reason was corrected.
+     - Run r24.
+   * - P5
+     - Sign-off's own power report gives 5.83 to 5.92 µW at 135 MHz for a quiet flop on the free branch of ``clk``, against the plan's 5 µW, and the plan states no total for its 44 flops.
+     - low
+     - The placed estimate of run r23 showed the whole cost, tree included, at 0.92 mW at 120 MHz, so the flops now sit in half the groups, and the plan gives the measured totals.
+     - Runs r23 and r24 (placed estimates) and sign-off power of the release run, split by unit.
+   * - P6
+     - The spare area is 9,043 µm² in the plan and 9,012 µm² from the LEF widths.
+     - low
+     - The figures now come from the run's own database.
+     - Run r24.

@@ -280,7 +280,7 @@ The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the
 Spare cells
 -----------
 
-The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a 9 × 6 grid over the core (tiles of 205.6 × 205.4 µm). A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. On release 3.0's global placement this gives 41 groups and 741 cells, 1.8% of the 40,082 cells of the routed block without fill, and 9,043 µm², which adds 0.40 points to the starting utilization (run r23).
+The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a 9 × 6 grid over the core (tiles of 205.6 × 205.4 µm), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,082 cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
 
 Every kind comes from the cells that the design already uses.
 
@@ -294,7 +294,7 @@ Every kind comes from the cells that the design already uses.
      - Typical use
    * - scan flop with reset
      - sg13g2_sdfrbpq_1
-     - 1
+     - 1 in half the groups
      - a new state or sticky bit
    * - nand2, nor2, inverter
      - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
@@ -312,25 +312,29 @@ Every kind comes from the cells that the design already uses.
      - sg13g2_buf_4
      - 1
      - a net longer than a group's reach
+   * - delay cell
+     - sg13g2_dlygate4sd3_1
+     - 1
+     - hold on a new path, chiefly from ``clk`` into ``s_axil_aclk``, where every read-data path already carries delay cells
    * - tie low, tie high
      - sg13g2_tielo, sg13g2_tiehi
      - 2 each
      - the group's own inputs, and constants for a fix
 
-A group is 29.3 × 7.56 µm on two rows. Groups within 210 µm of a register on ``s_axil_aclk`` carry a second flop on that clock (37.4 µm wide), so that a fix in the register bank has a flop on the bank's own clock. On release 3.0's placement these are three groups, the one in the north-east corner beside ``u_regs`` and the report ports and two under ``u_sbuf``, where the host side of the code banks is placed.
+A group without a flop is 23.5 × 7.56 µm on two rows, and 32.2 µm wide with one. Groups on alternate tiles, like the black squares of a chessboard, carry a flop on ``clk``, and so does the group at ``m_axis_tready``. A group within 210 µm of eight or more registers on ``s_axil_aclk`` carries a flop on that clock instead of or beside it, so that a fix in the register bank has a flop on the bank's own clock. On release 3.1's placement that is the group in the north-east corner beside ``u_regs``, which reaches 92 of the 94 registers on ``s_axil_aclk``. The flops sit in half the groups because of their clock power. Run r23 put a flop on ``clk`` in every group (44 flops), and the placed power estimate on the workload rose by 0.92 mW at 120 MHz and 1.04 mW at 135 MHz, nearly the whole of the 0.98 and 1.10 mW margins. Of the 0.92 mW, 0.22 mW was the flops' own clock pins and 0.69 mW the 66 tree cells that the scattered sinks added to the free branch of ``clk``.
 
-Every register lies within 210 µm of a group's centre, measured as the sum of the x and y distances from the register's centre, and so does every point of the channels 45 µm outside each macro. On release 3.0's placement the farthest register is 204.8 µm from its group and the farthest channel point 205.9 µm (run r23). A check on the routed database holds both to 210 µm.
+Every register lies within 210 µm of a group's centre, measured as the sum of the x and y distances from the register's centre, and so does every point of the channels 45 µm outside each macro. Every register on ``clk`` lies within 300 µm of a group with a flop on ``clk``. On release 3.1's placement the farthest register is 204.5 µm from its group, the farthest channel point 205.6 µm and the farthest register on ``clk`` 292.6 µm from a spare flop (run r25). A check on the routed database holds all three. The scan pin pocket in the south-west corner holds only the buffers of the scan and test pins and is surrounded by macro halos, so it has no group and the check leaves it out.
 
-Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps one load free under the kit's fanout limit of 8. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
+Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps a load free under the kit's fanout limit of 8. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
 
 The spare flops are built for a fix that must keep full scan, a balanced clock and the core reset while changing only metal.
 
-* The clock pin is on the tree. A flop joins the free branch of ``clk`` (or of ``s_axil_aclk``), and the tree builder gives it a leaf like any other register. A tied clock would save the flop's clock power, estimated at 5 µW at 135 MHz, but a fix would then have to reach a leaf buffer in metal, and the leaves already drive up to the fanout limit and were balanced without the new load.
+* The clock pin is on the tree. A flop joins the free branch of ``clk`` (or of ``s_axil_aclk``), and the tree builder gives it a leaf like any other register. A tied clock would save the flop's clock power, about 6 µW at 135 MHz for its own pin and as much again for its share of the tree, but a fix would then have to reach a leaf buffer in metal. The leaves already drive up to the fanout limit, were balanced without the new load, and a clock pin left tied would make the flop an unclocked register in both flow and sign-off timing.
 * The reset pin is on the core reset tree (the register reset for ``s_axil_aclk``), at the nearest reset net with room under the fanout limit, so that recovery and removal of the spare are timed from the start.
 * The scan enable comes from the nearest scan-enable net, and the scan stage stitches the flop into a chain with the rest. A fix that uses the flop changes only its D and its Q loads, and the chain still passes through it, so scan coverage is kept without restitching.
 * D is tied low, so in function the flop holds 0 and its Q never toggles.
 
-Spares are created after global placement. Gates and ties are placed FIRM, and the legalizer moves the logic out of their way. Flops stay movable, because repair may size one up (a flop on the ``s_axil_aclk`` scan chain became sg13g2_sdfrbpq_2 in run r23). Their instances are named ``spare_g``\ *NN*\ ``_``\ *kind* (``spare_g07_nand2_1``, ``spare_g36_dff_aclk``), and their tie nets ``spare_g``\ *NN*\ ``_tielo_0_net`` and so on. A spare is free while every input sits on its group's tie nets and no output has a load.
+Spares are created after global placement. Gates and ties are placed FIRM, and the legalizer moves the logic out of their way. Flops stay movable, because repair may size one up (a flop on the ``s_axil_aclk`` scan chain became sg13g2_sdfrbpq_2 in run r23). Their instances are named ``spare_g``\ *NN*\ ``_``\ *kind* (``spare_g07_nand2_1``, ``spare_g41_dff_aclk``), and their tie nets ``spare_g``\ *NN*\ ``_tielo_0_net`` and so on. A spare is free while every input sits on its group's tie nets and no output has a load.
 
 Power grid
 ----------

@@ -105,14 +105,19 @@ set max_buffer_percent 20
 
 # Spare cells
 # One group a tile of the grid, placed within spare_shift of the tile's centre and
-# spare_keepout clear of blockages, macros and other groups
+# spare_keepout clear of blockages, macros and other groups, and one beside the logic
+# at each port in spare_anchors. m_axis_tready feeds the tightest input path, which a
+# tap from 140 um away would break (design review, finding P1).
 set spare_pitch {205.6 205.4}
 set spare_shift 100.0
 set spare_keepout 2.0
 set spare_reach 210.0
+set spare_flop_reach 300.0
+set spare_anchors {m_axis_tready}
+set spare_aclk_registers 8
 set spare_tie_loads 7
+set spare_flop sg13g2_sdfrbpq_1
 set spare_group {
-  dff     sg13g2_sdfrbpq_1
   nand2_0 sg13g2_nand2_1
   nand2_1 sg13g2_nand2_1
   nor2_0  sg13g2_nor2_1
@@ -126,6 +131,7 @@ set spare_group {
   a21oi   sg13g2_a21oi_1
   o21ai   sg13g2_o21ai_1
   buf     sg13g2_buf_4
+  delay   sg13g2_dlygate4sd3_1
   tielo_0 sg13g2_tielo
   tielo_1 sg13g2_tielo
   tiehi_0 sg13g2_tiehi

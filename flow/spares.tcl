@@ -25,13 +25,37 @@ proc spare_layout {kinds} {
   return [list $cells [tcl::mathfunc::max {*}$ends]]
 }
 
-# A group near the register bank also carries a flop on s_axil_aclk.
-set layouts(clk) [spare_layout $spare_group]
-set layouts(s_axil_aclk) [spare_layout [concat [lrange $spare_group 0 1] \
-  [list dff_aclk [lindex $spare_group 1]] [lrange $spare_group 2 end]]]
+# Flops
+# Groups on alternate tiles of the grid, like the black squares of a chessboard, carry a
+# flop on clk, and so does the group beside the logic at each port in
+# spare_anchors. A group within spare_reach of spare_aclk_registers or more registers on
+# s_axil_aclk also carries a flop on that clock.
+foreach flops {{} dff dff_aclk {dff dff_aclk}} {
+  set kinds {}
+  foreach kind $flops {
+    lappend kinds $kind $spare_flop
+  }
+  set layouts($flops) [spare_layout [concat $kinds $spare_group]]
+}
 set aclk_registers {}
 foreach cell [all_registers -clock s_axil_aclk -cells] {
   lappend aclk_registers [[sta::sta_to_db_inst $cell] getLocation]
+}
+
+proc spare_flops {x y clk} {
+  global aclk_registers spare_reach spare_aclk_registers
+  set flops [expr {$clk ? "dff" : ""}]
+  set count 0
+  foreach location $aclk_registers {
+    lassign $location register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) <= [dbu $spare_reach]} {
+      incr count
+    }
+  }
+  if {$count >= $spare_aclk_registers} {
+    lappend flops dff_aclk
+  }
+  return $flops
 }
 
 # Free space
@@ -85,48 +109,85 @@ proc spare_fits {x y width} {
 }
 
 # Sites
-# Each tile of the grid gets one group, as near its centre as the free space allows
-# within spare_shift. A tile whose centre lies deeper than that inside a macro gets none.
+# A group is placed as near its centre as the free space allows within spare_shift.
+# Anchor groups come first, at the middle of the cells on their ports' nets, and of the
+# loads behind a port buffer. Then each tile of the grid gets a group at its centre, and a
+# tile whose centre lies deeper than spare_shift inside a macro gets none.
+proc spare_site {centre_x centre_y flops} {
+  global core row_height site_width group_height rows_at spare_shift layouts sites
+  set shift [dbu $spare_shift]
+  set width [lindex $layouts($flops) 1]
+  set row_0 [expr {round(($centre_y - $group_height / 2.0 - [$core yMin]) / $row_height)}]
+  set site_0 [expr {round(($centre_x - $width / 2.0 - [$core xMin]) / $site_width)}]
+  set rows_reach [expr {$shift / $row_height + 1}]
+  set sites_reach [expr {$shift / $site_width + 1}]
+  set best ""
+  for {set dy -$rows_reach} {$dy <= $rows_reach} {incr dy} {
+    set y [expr {[$core yMin] + ($row_0 + $dy) * $row_height}]
+    if {![dict exists $rows_at $y]} continue
+    for {set dx -$sites_reach} {$dx <= $sites_reach} {incr dx 2} {
+      set x [expr {[$core xMin] + ($site_0 + $dx) * $site_width}]
+      set distance [expr {abs($x + $width / 2.0 - $centre_x) + abs($y + $group_height / 2.0 - $centre_y)}]
+      if {$distance > $shift || ($best ne "" && $distance >= [lindex $best 0])} continue
+      if {[spare_fits $x $y $width]} {
+        set best [list $distance $x $y]
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best distance x y
+    lappend sites [list $flops $x $y [expr {$x + $width}] [expr {$y + $group_height}]]
+  }
+  return $best
+}
+
+set sites {}
+foreach pattern $spare_anchors {
+  set cells {}
+  foreach port [$block getBTerms] {
+    if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} continue
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      set near [list $inst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach pin {A X} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net eq "NULL"} continue
+          foreach other [$net getITerms] {
+            lappend near [$other getInst]
+          }
+        }
+      }
+      foreach other $near {
+        dict set cells [$other getName] [$other getLocation]
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    error "spare anchor $pattern: no cells at its ports"
+  }
+  set sum_x 0
+  set sum_y 0
+  dict for {name location} $cells {
+    incr sum_x [lindex $location 0]
+    incr sum_y [lindex $location 1]
+  }
+  set centre_x [expr {$sum_x / [dict size $cells]}]
+  set centre_y [expr {$sum_y / [dict size $cells]}]
+  if {[spare_site $centre_x $centre_y [spare_flops $centre_x $centre_y 1]] eq ""} {
+    error "spare anchor $pattern: no free site within $spare_shift um of [microns $centre_x] [microns $centre_y]"
+  }
+}
+
 set columns [expr {int(round([microns [$core dx]] / [lindex $spare_pitch 0]))}]
 set lines [expr {int(round([microns [$core dy]] / [lindex $spare_pitch 1]))}]
 set tile_x [expr {double([$core dx]) / $columns}]
 set tile_y [expr {double([$core dy]) / $lines}]
-set shift [dbu $spare_shift]
-set reach [dbu $spare_reach]
-set sites {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
     set centre_x [expr {[$core xMin] + ($column + 0.5) * $tile_x}]
     set centre_y [expr {[$core yMin] + ($line + 0.5) * $tile_y}]
-    set clock clk
-    foreach location $aclk_registers {
-      lassign $location x y
-      if {abs($x - $centre_x) + abs($y - $centre_y) <= $reach} {
-        set clock s_axil_aclk
-        break
-      }
-    }
-    set width [lindex $layouts($clock) 1]
-    set row_0 [expr {round(($centre_y - $group_height / 2.0 - [$core yMin]) / $row_height)}]
-    set site_0 [expr {round(($centre_x - $width / 2.0 - [$core xMin]) / $site_width)}]
-    set rows_reach [expr {$shift / $row_height + 1}]
-    set sites_reach [expr {$shift / $site_width + 1}]
-    set best ""
-    for {set dy -$rows_reach} {$dy <= $rows_reach} {incr dy} {
-      set y [expr {[$core yMin] + ($row_0 + $dy) * $row_height}]
-      if {![dict exists $rows_at $y]} continue
-      for {set dx -$sites_reach} {$dx <= $sites_reach} {incr dx 2} {
-        set x [expr {[$core xMin] + ($site_0 + $dx) * $site_width}]
-        set distance [expr {abs($x + $width / 2.0 - $centre_x) + abs($y + $group_height / 2.0 - $centre_y)}]
-        if {$distance > $shift || ($best ne "" && $distance >= [lindex $best 0])} continue
-        if {[spare_fits $x $y $width]} {
-          set best [list $distance $x $y]
-        }
-      }
-    }
-    if {$best eq ""} continue
-    lassign $best distance x y
-    lappend sites [list $clock $x $y [expr {$x + $width}] [expr {$y + $group_height}]]
+    spare_site $centre_x $centre_y [spare_flops $centre_x $centre_y [expr {($column + $line) % 2 == 0}]]
   }
 }
 
@@ -201,11 +262,11 @@ foreach clock {clk s_axil_aclk} {
 set index 0
 set created 0
 foreach site $sites {
-  lassign $site clock origin_x origin_y
+  lassign $site flops origin_x origin_y
   set prefix [format spare_g%02d $index]
   set ties {}
   set gates {}
-  foreach cell [lindex $layouts($clock) 0] {
+  foreach cell [lindex $layouts($flops) 0] {
     lassign $cell kind master row x
     set inst [odb::dbInst_create $block $master ${prefix}_$kind]
     set y [expr {$origin_y + $row * $row_height}]
