@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set scale [expr {double($width) / [$die dx]}]
 set height [expr {round([$die dy] * $scale)}]
-set legend_height 72
+set legend_height 92
 
 proc pixel_x {x} {
   return [format %.1f [expr {$x * $::scale}]]
@@ -33,6 +33,7 @@ set colours {
   u_code_banks #f032e6
 }
 set other #808080
+set spare #ffffff
 
 # Attributed cells are drawn halfway between their unit's colour and white.
 proc lighter {colour} {
@@ -140,9 +141,10 @@ puts $handle "viewbox 0 0 $width [expr {$height + $legend_height}]"
 puts $handle "fill black rectangle 0 0 $width [expr {$height + $legend_height}]"
 puts $handle "fill #202020 rectangle 0 0 $width $height"
 
-set area [dict create named 0.0 attributed 0.0 clock 0.0 other 0.0]
-set count [dict create named 0 attributed 0 clock 0 other 0]
+set area [dict create named 0.0 attributed 0.0 clock 0.0 other 0.0 spare 0.0]
+set count [dict create named 0 attributed 0 clock 0 other 0 spare 0]
 set named_lines {}
+set spare_lines {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
@@ -150,6 +152,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set rectangle "rectangle [pixel_x [$box xMin]] [pixel_y [$box yMax]] [pixel_x [$box xMax]] [pixel_y [$box yMin]]"
   set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    dict set area spare [expr {[dict get $area spare] + $cell_area}]
+    dict incr count spare
+    lappend spare_lines "fill $spare $rectangle"
+    continue
+  }
   if {[dict exists $clock_cells $id] || ![dict exists $unit_of $id]} {
     set kind [expr {[dict exists $clock_cells $id] ? "clock" : "other"}]
     dict set area $kind [expr {[dict get $area $kind] + $cell_area}]
@@ -168,8 +176,10 @@ foreach inst [$block getInsts] {
     puts $handle "fill [lighter $colour] $rectangle"
   }
 }
-# Named cells go on top, so that registers stay visible among their logic.
+# Named cells go on top, so that registers stay visible among their logic, and spare
+# cells above them.
 puts $handle [join $named_lines "\n"]
+puts $handle [join $spare_lines "\n"]
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -202,10 +212,13 @@ dict for {unit colour} $colours {
 incr y 20
 puts $handle "stroke none fill $other rectangle 8 $y 28 [expr {$y + 12}]"
 puts $handle "fill white font-size 13 text 33 [expr {$y + 11}] 'clock tree, or no unit. Dark: registers and ties named by their unit. Light: cells given the unit of the nearest named cell over nets.'"
+incr y 20
+puts $handle "stroke none fill $spare rectangle 8 $y 28 [expr {$y + 12}]"
+puts $handle "fill white font-size 13 text 33 [expr {$y + 11}] 'spare cells'"
 close $handle
 
 # Share of the cell area, fill left out
 set total [tcl::mathop::+ {*}[dict values $area]]
-foreach kind {named attributed clock other} {
+foreach kind {named attributed clock other spare} {
   puts [format "%-10s %6d cells %5.1f%% of cell area" $kind [dict get $count $kind] [expr {100.0 * [dict get $area $kind] / $total}]]
 }
