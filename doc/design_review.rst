@@ -300,8 +300,8 @@ For the status bit the netlist already holds the decode of the STATUS address, b
    * - P1
      - Every net derived from ``m_axis_tready`` lies 141 to 175 µm from the nearest group. Tapping the existing tready net with that group's and2 adds about 36 fF and takes the block's tightest input path (``m_axis_tready`` to ``u_report.tdata_q[6]``) from +0.281 to −0.016 ns at the slow corner. A tap on the input pin itself keeps +0.173 ns but adds a second load to the pin, which changes the hand-off Liberty. The group that the plan puts beside the report ports is 229 µm from ``u_report.tvalid_q``.
      - medium
-     - A group now stands at the middle of the registers at the ``m_axis_`` ports, with a flop on ``clk`` (``spare_anchors`` in ``flow/settings.tcl``).
-     - Run r24 (the group's distance from the tready nets) and the reach check of the release run.
+     - A group with a flop on ``clk`` now stands at the middle of the ``m_axis_tready`` input buffer and its loads (``spare_anchors`` in ``flow/settings.tcl``). Run r24 had put it at the middle of the 101 report port registers, which left it 136 to 175 µm from the tready logic.
+     - Runs r24 and r25. In r25 the group's and2 stands 29 µm from the tready nand and 16 µm from ``u_report.tvalid_q``. With r25's sign-off parasitics at 7.407 ns and that and2 tapping the tready nand's output and ``tvalid_q``, the tightest input path goes from +0.378 to +0.320 ns, and the spare flop's D has +1.516 ns of setup and +0.147 ns of hold (``scripts/runs/stall_tap.tcl``, wire loads estimated from the Manhattan lengths).
    * - P2
      - No spare kind is a delay cell, while each path from ``clk`` into ``u_regs.rdata_q`` carries three sg13g2_dlygate4sd3_1 cells against 0.55 ns of hold uncertainty, with +0.204 ns of hold left. A fix term that enters after them would miss hold by about 0.29 ns, with no spare to mend it.
      - medium

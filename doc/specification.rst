@@ -280,7 +280,7 @@ The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the
 Spare cells
 -----------
 
-The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a 9 × 6 grid over the core (tiles of 205.6 × 205.4 µm), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,082 cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
+The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a 9 × 6 grid over the core (tiles of 205.6 × 205.4 µm), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,075 standard cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
 
 Every kind comes from the cells that the design already uses.
 
