@@ -59,6 +59,21 @@ if {![dict size $flop_centres]} {
 set reach [expr {$spare_reach * $unit}]
 set flop_reach [expr {$spare_flop_reach * $unit}]
 set worst_rows {}
+# The nearest group of a point, its row, the worst so far and the misses
+proc judge {label x y centres limit worst_name rows_name} {
+  upvar 1 $worst_name worst $rows_name rows
+  global unit misses
+  lassign [nearest_group $x $y $centres] distance group
+  set row [list $label [location $x $y] $group [format %.2f [expr {$distance / $unit}]]]
+  if {$worst eq "" || $distance > [lindex $worst 0]} {
+    set worst [list $distance $row]
+  }
+  if {$distance > $limit} {
+    lappend rows $row
+    incr misses
+  }
+}
+
 set miss_rows {}
 set flop_miss_rows {}
 set register_count 0
@@ -67,29 +82,13 @@ set worst ""
 set worst_flop ""
 foreach inst [registers $block] {
   lassign [centre $inst] x y
-  lassign [nearest_group $x $y $centres] distance group
-  set row [list "register [$inst getName]" [location $x $y] $group [format %.2f [expr {$distance / $unit}]]]
-  if {$worst eq "" || $distance > [lindex $worst 0]} {
-    set worst [list $distance $row]
-  }
-  if {$distance > $reach} {
-    lappend miss_rows $row
-    incr misses
-  }
+  judge "register [$inst getName]" $x $y $centres $reach worst miss_rows
   incr register_count
 
   set clock [clock_source $inst]
   dict incr register_clocks $clock
   if {$clock eq "s_axil_aclk"} continue
-  lassign [nearest_group $x $y $flop_centres] distance group
-  set row [list "register [$inst getName]" [location $x $y] $group [format %.2f [expr {$distance / $unit}]]]
-  if {$worst_flop eq "" || $distance > [lindex $worst_flop 0]} {
-    set worst_flop [list $distance $row]
-  }
-  if {$distance > $flop_reach} {
-    lappend flop_miss_rows $row
-    incr misses
-  }
+  judge "register [$inst getName]" $x $y $flop_centres $flop_reach worst_flop flop_miss_rows
 }
 if {$worst eq ""} {
   error "no registers in $odb"
@@ -150,15 +149,7 @@ foreach inst $macros {
       }
     }
     if {$blocked} continue
-    lassign [nearest_group $x $y $centres] distance group
-    set row [list "channel point beside [$inst getName]" [location $x $y] $group [format %.2f [expr {$distance / $unit}]]]
-    if {$worst eq "" || $distance > [lindex $worst 0]} {
-      set worst [list $distance $row]
-    }
-    if {$distance > $reach} {
-      lappend miss_rows $row
-      incr misses
-    }
+    judge "channel point beside [$inst getName]" $x $y $centres $reach worst miss_rows
     incr point_count
   }
 }
