@@ -8,6 +8,45 @@ Views
 
 ``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each grade and mode (``pagosa_acq_func.sdc`` and ``pagosa_acq_shift.sdc`` for 120 MHz, ``pagosa_acq-135_func.sdc`` and ``pagosa_acq-135_shift.sdc`` for 135 MHz), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
 
+Release 3.1 and the spare cells
+-------------------------------
+
+Release 3.1 is release 3.0 with spare cells, so that a fix found after the base masks are made needs only new metal and via masks. Function, ports, outline, pins, supply straps and both grades stay as release 3.0 has them, and the LEF is still equal to release 1.2's. The views are the same set, written from release 3.1's layout, and the netlist and SPEF now hold the spare cells. The specification (section Spare cells) sets out the plan: 42 groups of the design's own cells, one in each tile of a 9 × 6 grid and one beside the logic at ``m_axis_tready``, with every register within 210 µm of a group and every register on ``clk`` within 300 µm of a spare flop.
+
+.. list-table:: The spares' share of the block (run r26; power from the sign-off power check on the workload at the typical corner, and the tree's share from its split by unit in run r25)
+   :header-rows: 1
+
+   * - Figure
+     - Spares
+     - Share of the block
+   * - Cells
+     - 778 in 42 groups, 22 of them flops
+     - 1.9% of 40,801 placed cells
+   * - Area
+     - 8,484 µm²
+     - 1.3% of 672,569 µm² of cells, 0.37 points of starting utilization
+   * - Leakage
+     - 0.11 µW
+     - 1% of 11.1 µW
+   * - Power of the spare cells, all of it the flops' clock pins
+     - 0.12 mW at 120 MHz, 0.13 mW at 135 MHz
+     - 0.25% of 47.58 and 53.52 mW
+   * - Clock tree added for the spare flops (36 cells of the free branch of ``clk``)
+     - 0.39 mW at 120 MHz, 0.44 mW at 135 MHz
+     - 0.8% of either total
+
+A fix adds the power of whatever activity it creates, which none of these figures holds.
+
+The inventory of the routed block, ``runs/spares.tsv``, lists every spare with its group, kind, cell, centre, clock and state, and ``make spare-inventory`` writes it again from any database. ``make spare-nearest KIND=nand2 INSTANCE=u_report.tvalid_q$_DFFE_PN0P_`` (or ``POINT="x y"`` in µm) lists the nearest free spares of a kind with their distances. A spare is free while its inputs sit on its group's tie nets and no output has a load.
+
+A fix made from spares changes the connections of the spare cells and of the logic that it touches, in metal alone:
+
+* A spare gate's inputs move from its tie nets to the nets of the fix, and its output drives the loads. Each tie keeps a load free under the fanout limit of 8, so a fix can take a constant from its own group.
+* A spare flop is already on a leaf of the clock tree, on the core reset tree (the register reset for the flop on ``s_axil_aclk``) and on a scan chain. A fix moves its D from the tie net and gives its Q functional loads beside the chain's next flop, so the chain and its order are kept and only the test patterns change.
+* The delay cell is for hold on a new path, chiefly one from ``clk`` into ``s_axil_aclk``, where the read-data paths already carry delay cells and a term that enters after them misses hold.
+
+The tester must change ``scan_en`` and ``test_mode`` only while both clocks are stopped, at least 20 ns from any edge (section Scan), because from release 3.1 the block puts no hold delay on the paths from ``scan_en``.
+
 Release 3.0 and the speed grades
 --------------------------------
 
@@ -505,7 +544,7 @@ Scan
 
 Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. The tester shifts with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 MHz, with ``s_axil_aclk`` in the same window behind ``clk`` as in functional operation. The shift SDC gives every port a budget of 5 ns. The Liberty models cover only the functional mode, so the chip's scan timing must use the netlist, the SPEF and the shift SDC. The tester must change ``scan_en`` and ``test_mode`` only while both clocks are stopped, at least 20 ns after the last edge of either clock and before the next. From release 3.1 the block has no hold delay on ``scan_en``, and its paths settle within 15 ns.
 
-.. list-table:: Scan chains (run r10, scan-shift check of the project's own checks)
+.. list-table:: Scan chains of release 3.1, spare flops included (run r26, scan stage and scan-shift check)
    :header-rows: 1
 
    * - Chains
@@ -514,12 +553,12 @@ Every flop is on one of twelve chains, from ``scan_in[n]`` to ``scan_out[n]``. T
      - Shift at 50 MHz
    * - 0 to 10
      - ``clk``
-     - 387
-     - 7.74 µs
+     - 397 or 398
+     - 7.96 µs
    * - 11
      - ``s_axil_aclk``
-     - 94
-     - 1.88 µs
+     - 95
+     - 1.90 µs
 
 Power
 -----
@@ -556,10 +595,11 @@ The power budget is 48 mW on this workload. Most of the saving is in the FFT's d
 What sign-off leaves unchecked
 ------------------------------
 
-Release 3.0 (run r22) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
+Release 3.1 (run r26) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;
 * dynamic IR drop, since only static drop was computed, with ideal supplies at the assumed feed points;
 * glitch power, as above;
-* the SRAMs' cycle time at 7.407 ns, for which the kit gives no figure, beyond the clock pulse width that sign-off checks.
+* the SRAMs' cycle time at 7.407 ns, for which the kit gives no figure, beyond the clock pulse width that sign-off checks;
+* any fix made from the spares, none of which has been built; the review of the plan estimated the timing of three such fixes (design review, findings on the spare-cell plan).

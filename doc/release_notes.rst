@@ -30,8 +30,67 @@ Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is
      - 7ebe156
      - r22
      - one layout signed off at 120 MHz and at 135 MHz
+   * - 3.1
+     - b229769
+     - r26
+     - spare cells for metal-only fixes, at both grades in the frozen outline
 
 Releases 1.2 and 2.0 are still rebuilt from their commits with ``make release``, and runs r14 and r18 were their sign-offs. The lock has since gained the 135 MHz grade's limits, which neither commit carries, so their sign-off now fails the lock check as well. Release 1.2's build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit b229769. It is release 3.0 with 42 groups of spare cells over the core, so that a fix found after the base masks are made changes only the metal and via masks (specification, section Spare cells). The RTL (but for a comment in the sequencer's header), the synthesized netlist, the model, the bench and its cases, the ports, the outline, the pins, the macro placements and the supply straps are release 3.0's, and the LEF is still release 1.2's. Both grades are signed off again on the one new database. From a clean clone of it, ``make release`` built the block to GDS once, ran both sign-off configurations and the own checks at both grades, and built and checked the views (run r26, ``runs/r26-release.rst``), repeating the candidate run r25 (``runs/r25-candidate.rst``).
+
+.. list-table:: Release 3.1 against release 3.0 (runs r22 and r26)
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 at 120 MHz
+     - 3.1 at 120 MHz
+     - 3.0 at 135 MHz
+     - 3.1 at 135 MHz
+   * - Setup at the slow corner
+     - +1.027 ns
+     - +1.022 ns
+     - +0.260 ns
+     - +0.290 ns
+   * - Hold, worst corner
+     - +0.061 ns
+     - +0.070 ns
+     - +0.061 ns
+     - +0.070 ns
+   * - Power on the workload
+     - 47.02 mW
+     - 47.58 mW
+     - 52.90 mW
+     - 53.52 mW
+   * - Cell area
+     - 664,323 µm²
+     - 672,569 µm², spares 8,484 µm²
+     - the same layout
+     - the same layout
+   * - Placed cells
+     - 40,075
+     - 40,801, spares 778
+     - the same layout
+     - the same layout
+   * - Utilization at the start, without and with spares
+     - 54.4%
+     - 54.4% and 54.8%
+     - the same layout
+     - the same layout
+   * - Clock-pin slew, typical corner
+     - 74.7 ps
+     - 74.6 ps
+     - 74.7 ps
+     - 74.6 ps
+
+Besides the spares, release 3.1 changes three things:
+
+* The flow no longer repairs hold on paths from ``scan_en``, which neither sign-off mode times. The tester must change ``scan_en`` and ``test_mode`` only while both clocks are stopped, at least 20 ns from any edge (integration notes, section Scan).
+* Two own checks joined ``make signoff``. ``multiplier-cones`` decides the 322 product compare points that sign-off's RTL check leaves open, by exhaustive simulation of each product's cone in the final netlist against the RTL's product, and ``spare-reach`` holds the spares' reach on the routed database. Release 3.0's notes put the 322 points in the code multiply alone, but 208 of them are in the three twiddle multiplies and 43 in the fold's squares.
+* ``make spare-inventory`` and ``make spare-nearest`` list the spares of a database and the nearest free ones of a kind, and ``runs/spares.tsv`` is the release's inventory.
 
 Release 3.0
 -----------

@@ -226,3 +226,43 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 664,323
      - r22-release.rst
+   * - r23
+     - flow of 9c2d3fc (a spare flop in every group)
+     - GDS, ``make power-placed`` at both grades, sign-off of ``pagosa_acq-135``: every check passed but the record (excepted endpoints 9,166 against 9,074); placed power 0.92 mW over release 3.0 at 120 MHz, too much of the margin
+     - +0.275 (135)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 675,345
+     - r23-spares-every-group.rst
+   * - r24
+     - flow of the plan after the review (flops in half the groups, group at the report port registers)
+     - GDS and ``make power-placed`` at both grades: placed power 0.63 mW over release 3.0 at 120 MHz; the extra group stood 136 to 175 µm from the ``m_axis_tready`` logic
+     - +0.298 (135, flow's ECO step)
+     - 0
+     - +0.045 (flow)
+     - 0
+     - 0
+     - 672,702
+     - r24-spares-half-flops.rst
+   * - r25
+     - flow of 87455a2 (release 3.1 candidate), sign-off with ``--record``
+     - GDS, both sign-off configurations, own checks at both grades, views and view checks: SIGNOFF PASS at 120 MHz (47.58 mW) and at 135 MHz (53.52 mW), LEF equal to release 1.2's
+     - +1.022 (120), +0.290 (135)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 672,569
+     - r25-candidate.rst
+   * - r26
+     - clean clone of commit b229769 (release 3.1)
+     - GDS, both sign-off configurations, own checks at both grades, views and view checks: SIGNOFF PASS at 120 MHz (47.58 mW) and at 135 MHz (53.52 mW) with the record check; DEF byte for byte r25's
+     - +1.022 (120), +0.290 (135)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 672,569
+     - r26-release.rst
