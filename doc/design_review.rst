@@ -306,12 +306,12 @@ For the status bit the netlist already holds the decode of the STATUS address, b
      - No spare kind is a delay cell, while each path from ``clk`` into ``u_regs.rdata_q`` carries three sg13g2_dlygate4sd3_1 cells against 0.55 ns of hold uncertainty, with +0.204 ns of hold left. A fix term that enters after them would miss hold by about 0.29 ns, with no spare to mend it.
      - medium
      - Every group now carries one sg13g2_dlygate4sd3_1.
-     - Run r24 and the spare inventory of the release run.
+     - Run r24 and the spare inventory of the release run r26 (``runs/spares.tsv``).
    * - P3
      - The scan pin pocket is a placement blockage at global placement, so its tile gets no group. The routed block has 28 logic cells there, the scan and test pin buffers, and 27 of them lie beyond 210 µm of every group, up to 464 µm. The plan's check looks only at registers and channel points.
      - low
      - None. The pocket is a fence for those buffers, surrounded by the halos of ``u_ibuf`` and ``u_dl128``, so a group placed there would sit inside the fence or more than 100 µm from the tile, and a fix of the test pin buffering is not one that spare logic serves. The plan now names the pocket as left out.
-     - The reach check, which leaves the pocket's points out by name.
+     - The reach check, which counts the pocket's fence as a blockage, as it does the macros' halos (runs r25 and r26).
    * - P4
      - The groups under ``u_sbuf`` took a flop on ``s_axil_aclk`` only because the register reset synchronizer lies within 210 µm of them, not the host side of the code banks, whose logic is on ``clk``. The group in the north-east corner alone reaches 92 of the 94 registers on ``s_axil_aclk``.
      - low
@@ -321,9 +321,9 @@ For the status bit the netlist already holds the decode of the STATUS address, b
      - Sign-off's own power report gives 5.83 to 5.92 µW at 135 MHz for a quiet flop on the free branch of ``clk``, against the plan's 5 µW, and the plan states no total for its 44 flops.
      - low
      - The placed estimate of run r23 showed the whole cost, tree included, at 0.92 mW at 120 MHz, so the flops now sit in half the groups, and the plan gives the measured totals.
-     - Runs r23 and r24 (placed estimates) and sign-off power of the release run, split by unit.
+     - Runs r23 and r24 (placed estimates), and sign-off power of run r25 split by unit (``runs/r25-power-by-unit.txt``).
    * - P6
      - The spare area is 9,043 µm² in the plan and 9,012 µm² from the LEF widths.
      - low
-     - The figures now come from the run's own database.
-     - Run r24.
+     - The figures now come from the run's own database, where the area is the sum of the spare cells' LEF sizes.
+     - Runs r25 and r26 (8,484 µm² in the floorplan check).

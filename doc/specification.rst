@@ -323,13 +323,13 @@ Every kind comes from the cells that the design already uses.
 
 A group without a flop is 23.5 × 7.56 µm on two rows, and 32.2 µm wide with one. Groups on alternate tiles, like the black squares of a chessboard, carry a flop on ``clk``, and so does the group at ``m_axis_tready``. A group within 210 µm of eight or more registers on ``s_axil_aclk`` carries a flop on that clock instead of or beside it, so that a fix in the register bank has a flop on the bank's own clock. On release 3.1's placement that is only the group in the north-east corner beside ``u_regs`` (run r25). The flops sit in half the groups because of their clock power. Run r23 put a flop on ``clk`` in every group (44 flops), and the placed power estimate on the workload rose by 0.92 mW at 120 MHz and 1.04 mW at 135 MHz, nearly the whole of the 0.98 and 1.10 mW margins. Of the 0.92 mW, 0.22 mW was the flops' own clock pins and 0.69 mW the 66 tree cells that the scattered sinks added to the free branch of ``clk``.
 
-Every register lies within 210 µm of a group's centre, measured as the sum of the x and y distances from the register's centre, and so does every point of the channels 45 µm outside each macro. Every register on ``clk`` lies within 300 µm of a group with a flop on ``clk``. On release 3.1's placement the farthest register is 204.5 µm from its group, the farthest channel point 205.6 µm and the farthest register on ``clk`` 292.6 µm from a spare flop (run r25). A check on the routed database holds all three. The scan pin pocket in the south-west corner holds only the buffers of the scan and test pins and is surrounded by macro halos, so it has no group and the check leaves it out.
+Every register lies within 210 µm of a group's centre, measured as the sum of the x and y distances from the register's centre, and so does every point of the channels 45 µm outside each macro, sampled every 10 µm. Every register on ``clk`` lies within 300 µm of a group with a flop on ``clk``. On release 3.1's routed block the farthest register is 203.6 µm from its group, the farthest channel point 205.6 µm and the farthest register on ``clk`` 293.1 µm from a spare flop (run r26). A check on the routed database holds all three. The scan pin pocket in the south-west corner holds only the buffers of the scan and test pins and is surrounded by macro halos, so it has no group and the check leaves it out.
 
 Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps a load free under the kit's fanout limit of 8. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
 
 The spare flops are built for a fix that must keep full scan, a balanced clock and the core reset while changing only metal.
 
-* The clock pin is on the tree. A flop joins the free branch of ``clk`` (or of ``s_axil_aclk``), and the tree builder gives it a leaf like any other register. A tied clock would save the flop's clock power, at 135 MHz about 6 µW at its own clock pin and 20 µW in the tree cells that it needs (run r25), but a fix would then have to reach a leaf buffer in metal. The leaves already drive up to the fanout limit, were balanced without the new load, and a clock pin left tied would make the flop an unclocked register in both flow and sign-off timing.
+* The clock pin is on the tree. A flop joins the free branch of ``clk`` (or of ``s_axil_aclk``), and the tree builder gives it a leaf like any other register. A tied clock would save the flop's clock power, at 135 MHz about 6 µW at its own clock pin and 20 µW in the tree cells that it needs (run r25), but a fix would then have to reach a leaf buffer in metal. The leaves already drive up to the fanout limit and were balanced without the new load, and a tied clock pin would leave the flop unclocked, which the flow's constraint check stops on.
 * The reset pin is on the core reset tree (the register reset for ``s_axil_aclk``), at the nearest reset net with room under the fanout limit, so that recovery and removal of the spare are timed from the start.
 * The scan enable comes from the nearest scan-enable net, and the scan stage stitches the flop into a chain with the rest. A fix that uses the flop changes only its D and its Q loads, and the chain still passes through it, so scan coverage is kept without restitching.
 * D is tied low, so in function the flop holds 0 and its Q never toggles.
