@@ -286,7 +286,7 @@ The spare-cell plan of release 3.1 (specification, section Spare cells, in the f
      - +2.326 to +1.998 ns, hold +0.482 ns
      - passes
 
-For the status bit the netlist already holds the decode of the STATUS address, but every input of the bit-4 read mux is in use, so the new term takes two spare gates ahead of the read path's three hold delay cells. The crossing into ``s_axil_aclk`` is timed like the other status bits, with the 0.75 and 0.55 ns of uncertainty between the clocks. Routing use in 20 µm bins stays under 0.21 of the tracks on every route of the three fixes, against a median of 0.14 over the logic area.
+For the status bit the netlist already holds the decode of the STATUS address, but every input of the bit-4 read mux is in use, so the new term takes two spare gates ahead of the read path's three hold delay cells. The spare flop is already on a leaf of the free ``clk`` branch, on the core reset tree and on a scan chain, so the fix keeps all three and moves only its D and its Q loads. Its loop through the or2 has 6.0 ns of setup. The flop on ``s_axil_aclk`` cannot serve, because it samples every second ``clk`` edge and takes the register reset, not ``rst_n``. The crossing into ``s_axil_aclk`` is timed like the other status bits, with the 0.75 and 0.55 ns of uncertainty between the clocks. Routing use in 20 µm bins stays under 0.21 of the tracks on every route of the three fixes, against a median of 0.14 over the logic area.
 
 .. list-table::
    :header-rows: 1

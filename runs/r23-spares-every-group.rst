@@ -1,7 +1,7 @@
 Run r23: a spare flop in every group
 ====================================
 
-Run r23 is the first build with spare cells, from the flow of commit 9c2d3fc on 8 threads, to GDS, with ``make power-placed`` at both grades on its clock-tree database and a sign-off run of ``pagosa_acq-135`` on the routed block. Every one of its 41 groups carried a flop on ``clk`` (three also one on ``s_axil_aclk``), 741 cells in all. The plan's placement figures came from the same script run on release 3.0's global placement, which gave the same 41 sites as the run's own.
+Run r23 is the first build with spare cells, from the flow of commit 9c2d3fc on 8 threads, to GDS, with ``make power-placed`` at both grades on its clock-tree database and a sign-off run of ``pagosa_acq-135`` on the routed block. Every one of its 41 groups carried a flop on ``clk`` (three also one on ``s_axil_aclk``), 741 cells in all. It was started a few minutes before the plan's section of the specification was written down and before the plan's review, on the plan as first drawn up, so its findings reached runs r24 and r25 only. The plan's placement figures came from the same script run on release 3.0's global placement, which gave the same 41 sites as the run's own.
 
 The first start stopped in detailed placement:
 
