@@ -24,7 +24,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 .PHONY: stream
 .PHONY: clock-tree-report correlation release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
-  check-floorplan check-floorplan-bad ci signoff clean FORCE
+  check-floorplan check-floorplan-bad ci signoff signoff-3.1 clean FORCE
 
 all: place
 
@@ -172,6 +172,9 @@ sources: signoff/$(DESIGN).sources.toml
 signoff/$(DESIGN).sources.toml: $(B)/6_final.odb flow/power_sources.tcl
 	DATABASE=$< SOURCES=$@ $(OPENROAD) flow/power_sources.tcl
 
+# Hand-off views of release 3.2, written from the ECO database
+VIEWS_DB ?= build/$(DESIGN)_eco
+VIEWS_PARASITICS ?= build/signoff/$(DESIGN)-eco/parasitics
 include flow/views.mk
 
 # Clock tree figures of the placed tree and of the routed block, again
@@ -226,8 +229,8 @@ check-floorplan-bad: $(PLACED_DB)
 ci:
 	scripts/ci.sh
 
-# Sign-off: every stage to GDS once, then the signoff command with each speed grade's
-# configuration on that database, and the project's own checks at both grades
+# Sign-off of release 3.1: every stage to GDS once, then the signoff command with each speed
+# grade's configuration on that database, and the project's own checks at both grades
 GRADE_NAMES := $(DESIGN) $(DESIGN)-135
 GRADE_PERIODS := 8.333 7.407
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
@@ -238,7 +241,7 @@ SIGNOFF_OUT_135 ?= build/signoff/$(DESIGN)-135
 SIGNOFF_CORES ?= 7
 # The own checks run whatever the command's verdicts, and any failure fails the target.
 SIGNOFF_FLAGS ?=
-signoff: $(B)/6_final.gds
+signoff-3.1: $(B)/6_final.gds
 	@echo "== signoff run, $(GRADE_NAMES) side by side, logs in $(LOGS)"
 	status=0; \
 	trap 'kill $$run_120 $$run_135 2> /dev/null; exit 130' INT TERM; \
@@ -252,9 +255,14 @@ signoff: $(B)/6_final.gds
 	$(MAKE) --no-print-directory own-checks CHECKS_SIGNOFF=$(SIGNOFF_OUT) CHECKS_SIGNOFF_135=$(SIGNOFF_OUT_135) || status=1; \
 	exit $$status
 
+# Sign-off of release 3.2: release 3.1 rebuilt to GDS, the ECO on its routed database, and
+# both grades' ECO configurations with the own checks on the ECO database
+signoff: eco-signoff
+
 include flow/signoff_checks.mk
 include flow/spares.mk
 include flow/unit.mk
+include eco/eco.mk
 
 # Release: sign-off at both grades, then the hand-off views and their checks
 release:

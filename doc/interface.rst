@@ -200,7 +200,7 @@ The AXI4-Lite slave decodes ``s_axil_awaddr[12:2]`` and ``s_axil_araddr[12:2]``.
      - STATUS
      - RO
      -
-     - [0] BUSY, a user is being processed; [2:1] user of the frames in progress; [3] a report is waiting or being sent; [15:8] PEAK_DEPTH
+     - [0] BUSY, a user is being processed; [2:1] user of the frames in progress; [3] a report is waiting or being sent; [4] REPORT_STALL, a report beat has waited (release 3.2 on, 0 before); [15:8] PEAK_DEPTH
    * - 0x00C
      - SHORT_COUNT
      - RO
@@ -222,7 +222,7 @@ The AXI4-Lite slave decodes ``s_axil_awaddr[12:2]`` and ``s_axil_araddr[12:2]``.
      -
      - code spectrum word k of user u at 0x1000 + 1024·u + 4·k: [11:0] I, [27:16] Q; the engine uses only these bits, but all 32 are stored and read back
 
-STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. Each counter changes at the ``clk`` edge after its event's acceptance edge: SHORT_COUNT and LONG_COUNT one edge after that of the beat that ends the snapshot short or long, USER_COUNT one edge after that of a report's last beat. ``s_axil_rdata`` carries the read word only while ``s_axil_rvalid`` is high. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
+STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. REPORT_STALL is set by every ``clk`` edge at which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, so a beat that is accepted in the cycle in which it is offered never sets it, and a beat that waits one cycle does. It then stays set, through later beats and reports and through ``s_axil_aresetn``, until ``rst_n`` clears it. A read word holds the register values at the ``s_axil_aclk`` edge at which ``s_axil_rvalid`` rises. Since ``s_axil_aclk`` rises with every second ``clk`` edge, the first read that shows a stall is one whose ``s_axil_rvalid`` rises one or two ``clk`` cycles after the edge that saw the stall, and a read whose ``s_axil_rvalid`` rises at that edge itself still returns 0 in bit 4. Release 3.1 and earlier read 0 in bit 4. Each counter changes at the ``clk`` edge after its event's acceptance edge: SHORT_COUNT and LONG_COUNT one edge after that of the beat that ends the snapshot short or long, USER_COUNT one edge after that of a report's last beat. ``s_axil_rdata`` carries the read word only while ``s_axil_rvalid`` is high. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
 
 The slave handles one access at a time. A write needs both its address and its data. ``s_axil_awready`` and ``s_axil_wready`` rise together, for one cycle, once both are valid and the slave is idle, and the order in which the host offers them is free. When a read and a write are valid in the same idle cycle, the write is taken first, so a read of the same address returns the new value. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until accepted.
 
@@ -243,10 +243,10 @@ Both resets are asynchronous inputs, active low, and each is sampled by a two-fl
      - What it clears
      - Ports while in reset
    * - ``rst_n`` alone
-     - the stream unit and both snapshot slots, the user number, the FFT, sequencer, fold, sorter and report buffer, and the core counters. A report in progress is dropped, and the next first beat is beat 0 of user 0.
+     - the stream unit and both snapshot slots, the user number, the FFT, sequencer, fold, sorter and report buffer, and the core counters and REPORT_STALL. A report in progress is dropped, and the next first beat is beat 0 of user 0.
      - ``s_axis_tready`` and ``m_axis_tvalid`` low. The AXI4-Lite slave, the registers, the code banks and their arbiter go on working, so the host can read and write codes during a core reset.
    * - ``s_axil_aresetn`` alone
-     - the AXI4-Lite slave, CTRL (so ENABLE is cleared and no new snapshot is accepted after the current one), and the code arbiter. A code access in progress is dropped with no response, and the code word is either written in full or not at all.
+     - the AXI4-Lite slave, CTRL (so ENABLE is cleared and no new snapshot is accepted after the current one), and the code arbiter. A code access in progress is dropped with no response, and the code word is either written in full or not at all. STATUS, REPORT_STALL among it, and the counters keep their values.
      - all AXI4-Lite ready and valid outputs low. The core goes on processing the snapshots that it has, and the report stream goes on.
    * - both
      - all of the above

@@ -336,6 +336,44 @@ The spare flops are built for a fix that must keep full scan, a balanced clock a
 
 Spares are created after global placement. Gates and ties are placed FIRM, and the legalizer moves the logic out of their way. Flops stay movable, because repair may size one up (a flop on the ``s_axil_aclk`` scan chain became sg13g2_sdfrbpq_2 in run r23). Their instances are named ``spare_g``\ *NN*\ ``_``\ *kind* (``spare_g07_nand2_1``, ``spare_g41_dff_aclk``), and their tie nets ``spare_g``\ *NN*\ ``_tielo_0_net`` and so on. A spare is free while every input sits on its group's tie nets and no output has a load.
 
+Release 3.2: REPORT_STALL from spares
+-------------------------------------
+
+Release 3.2 adds STATUS[4] REPORT_STALL (see the interface specification, section Registers) as a metal-only change of release 3.1. Every cell of release 3.1 keeps its master, place and orientation, fill and taps included. Only spare cells change their connections, and only the nets that they join are routed again.
+
+The bit is a flop on ``clk`` that takes its own output ORed with ``m_axis_tvalid`` high and ``m_axis_tready`` low, and the read word ORs it into bit 4 when the held address is STATUS. Both halves reuse nets that release 3.1 already has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Spare
+     - Connection
+     - Reason
+   * - ``spare_g00_and2``
+     - A on the ``u_report.tvalid_q`` output, B on the output of the handshake nand2 (``tvalid_q`` and the ``m_axis_tready`` input buffer), X to the or2
+     - the nand2 already gives NOT(tvalid AND tready), so tvalid AND NOT tready takes one gate, 14 to 29 µm from both nets
+   * - ``spare_g00_or2``
+     - A from the and2, B from the flop's Q, X to the flop's D
+     - holds the bit set
+   * - ``spare_g00_dff``
+     - D from the or2, Q also to the read term. Clock leaf, core reset, scan enable and chain position stay as release 3.1 has them.
+     - the only flop on ``clk`` within reach of the handshake
+   * - ``spare_g41_a21oi``
+     - A1 from the flop's Q, A2 on the buffered decode of address 2 (the net that already selects STATUS[3] in the read mux), B1 on the bit-4 register-value nand2 (release 3.1's read value of bit 4), Y to the inverter
+     - bit 4 of STATUS reads 0 in release 3.1, so an OR with the gated flop gives the new value for every address
+   * - ``spare_g41_inv_1``
+     - A from the a21oi, Y to the first of the three hold delay cells that lead to ``u_regs.rdata_q[4]``, which the nand2 drove before
+     - the new term enters ahead of those delay cells, so hold at the read register keeps their margin
+
+The group at ``m_axis_tready`` (g00) holds the set logic, because the handshake nets are long only at a cost to the block's tightest input path. The north-east group beside ``u_regs`` (g41) holds the read term, and the flop's Q runs about 200 µm to it. If hold at the flop's D or at the read register needs more delay than the sign-off run shows, the delay cell of the group on that path is placed in series, and nothing else is added.
+
+The change makes four new nets (the and2 to the or2, the or2 to D, the a21oi to the inverter and the inverter to the delay cell), adds pins to four nets (the ``tvalid_q`` output, the handshake nand2 output, the flop's Q and the address decode), moves one pin on the register-value net, and takes loads off five tie nets of the two groups. Those 14 nets are the only ones that are routed again, before the first run estimated at 14 and bounded at 20 in the sign-off goals. They are routed on Metal1 to Metal3 with every other net held as it is, and the nets that gain pins keep their old wires and gain a branch, since the ``tvalid_q`` output and the address decode already use Metal4. The masks that change are therefore Metal1 to Metal3, Via1 and Via2, and Metal4, Metal5, TopMetal1 and their vias stay as release 3.1 has them. The layer list under ``[frozen]`` names only those five layers.
+
+Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, which include the locked limits of each grade. Their ``[frozen]`` table starts from release 3.1's rebuilt routed database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and outline, with no exception. Their goals bound cells added, removed, resized and moved at 0 and nets rerouted at 20. The ``rtl`` check compares the layout with the patched RTL, in which the bit is ``u_report.stall_q``. The ``equiv`` check compares it with release 3.1's synthesized netlist and the same five cells and their connections added by a script, with the flop named ``spare_g00_dff`` as in the layout, so every other register and cone compares as in release 3.1 and the Booth products need no new proof. The ``rtl`` check must then pair ``spare_g00_dff`` with ``u_report.stall_q`` by function, which it does for renamed registers.
+
+The locked testbench runs unchanged on the patched RTL and the ECO netlist, and its STATUS masks leave bit 4 out. A bench of its own drives the handshake and reads STATUS in both ECO configurations, on the RTL and in gate simulation, with mutants of the new logic. The own checks run on the ECO database at both grades, among them the scan shift through every chain with the used flop still in its chain and the four-state reset check with STATUS[4] known after reset.
+
 Power grid
 ----------
 

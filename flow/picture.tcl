@@ -1,4 +1,5 @@
 # Layout picture: macros, and the cells of each unit in its own colour
+source scripts/spares/common.tcl
 set database $::env(DATABASE)
 set drawing $::env(DRAWING)
 set width 1000
@@ -34,6 +35,8 @@ set colours {
 }
 set other #808080
 set spare #ffffff
+# Spares that a metal-only fix uses, drawn at least 6 pixels wide to stay visible
+set used_spare #ff2020
 
 # Attributed cells are drawn halfway between their unit's colour and white.
 proc lighter {colour} {
@@ -145,6 +148,8 @@ set area [dict create named 0.0 attributed 0.0 clock 0.0 other 0.0 spare 0.0]
 set count [dict create named 0 attributed 0 clock 0 other 0 spare 0]
 set named_lines {}
 set spare_lines {}
+set used_lines {}
+set used_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
@@ -152,10 +157,17 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set rectangle "rectangle [pixel_x [$box xMin]] [pixel_y [$box yMax]] [pixel_x [$box xMax]] [pixel_y [$box yMin]]"
   set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[string match spare_* [$inst getName]]} {
+  if {[regexp {^spare_(g[0-9]+)_(.*)$} [$inst getName] -> group kind]} {
     dict set area spare [expr {[dict get $area spare] + $cell_area}]
     dict incr count spare
-    lappend spare_lines "fill $spare $rectangle"
+    if {[spare_state $group $kind $inst] eq "used"} {
+      set x [expr {([pixel_x [$box xMin]] + [pixel_x [$box xMax]]) / 2}]
+      set y [expr {([pixel_y [$box yMin]] + [pixel_y [$box yMax]]) / 2}]
+      lappend used_lines "fill $used_spare rectangle [expr {$x - 3}] [expr {$y - 3}] [expr {$x + 3}] [expr {$y + 3}]"
+      incr used_count
+    } else {
+      lappend spare_lines "fill $spare $rectangle"
+    }
     continue
   }
   if {[dict exists $clock_cells $id] || ![dict exists $unit_of $id]} {
@@ -180,6 +192,7 @@ foreach inst [$block getInsts] {
 # cells above them.
 puts $handle [join $named_lines "\n"]
 puts $handle [join $spare_lines "\n"]
+puts $handle [join $used_lines "\n"]
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -215,6 +228,10 @@ puts $handle "fill white font-size 13 text 33 [expr {$y + 11}] 'clock tree, or n
 incr y 20
 puts $handle "stroke none fill $spare rectangle 8 $y 28 [expr {$y + 12}]"
 puts $handle "fill white font-size 13 text 33 [expr {$y + 11}] 'spare cells'"
+if {$used_count} {
+  puts $handle "stroke none fill $used_spare rectangle 140 $y 160 [expr {$y + 12}]"
+  puts $handle "fill white font-size 13 text 165 [expr {$y + 11}] 'spare cells in use ($used_count)'"
+}
 close $handle
 
 # Share of the cell area, fill left out

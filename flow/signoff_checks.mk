@@ -11,6 +11,7 @@ CHECKS_NETLIST := $(CHECKS)/$(DESIGN).final.v
 CHECKS_MODES ?= func shift
 CHECKS_CHAINS ?= 12
 CHECKS_TIMEOUT ?= 3600
+CHECKS_SPARE_REGISTERS ?=
 
 # Speed grades
 # Stage slack and current density depend on the grade's period and on its sign-off run's
@@ -36,7 +37,8 @@ CHECKS_OPENROAD := timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threa
 CHECKS_ENV = CHECK_OUT=$(1) CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF_DIR=$(CHECKS_SIGNOFF)/parasitics \
   CHECK_SIGNOFF_REPORT=$(CHECKS_SIGNOFF)/report.json CLK_PERIOD_NS=$(CHECKS_PERIOD_NS) \
   CHECK_CONSTRAINTS=$(CHECKS_CONSTRAINTS) CHECK_MODES="$(CHECKS_MODES)" CHECK_TIMEOUT=$(CHECKS_TIMEOUT) \
-  CHECK_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECK_REASONS=scripts/checks/fanout_reasons.tsv
+  CHECK_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECK_REASONS=scripts/checks/fanout_reasons.tsv \
+  CHECK_SPARE_REGISTERS=$(CHECKS_SPARE_REGISTERS)
 
 OWN_CHECKS := stage-slack clock-report clock-slew current-density scan-shift reset-xcheck gate-latency
 

@@ -1,0 +1,121 @@
+# Release 3.2: STATUS[4] REPORT_STALL made from release 3.1's spares, metal only
+# The patch is applied to a copy of the RTL, model, bench and cases. Release 3.1's routed
+# database is reconnected at its spares, and only the touched nets are routed, on Metal2
+# and Metal3, with every other wire held.
+
+E := build/$(DESIGN)_eco
+ECO_SRC := $(E)/src
+ECO_PATCH := eco/report_stall.patch
+ECO_STAMPS := $(E)/stamps
+ECO_LOGS := $(E)/logs
+ECO_GRADE_NAMES := $(GRADE_NAMES:%=%-eco)
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)-eco
+ECO_SIGNOFF_OUT_135 ?= build/signoff/$(DESIGN)-135-eco
+ECO_CHECKS ?= build/checks-eco
+ECO_CHECKS_135 ?= build/checks-135-eco
+ECO_SIGNOFF_FLAGS ?=
+TECH_LEF_FILE := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+.PHONY: eco-source eco-synth eco-route eco-finish eco-signoff eco-own-checks signoff-3.1
+
+# $(call eco_digest,files): a stage reruns when the content of its inputs changes.
+define eco_digest
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(E)/reports
+	@sha256sum $(1) | sed 's/ .*//' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call eco_run,command,log): a stage's log goes to the ECO's own folder.
+define eco_run
+	@echo "== $(2)"
+	@start=$$(date +%s); \
+	  $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -40 $(ECO_LOGS)/$(2).log; echo "$(2) failed, see $(ECO_LOGS)/$(2).log"; false; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/$(2).seconds
+endef
+
+# Patched copy and its design description
+ECO_COPIED = $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
+$(ECO_STAMPS)/source: FORCE
+	$(call eco_digest,$(ECO_PATCH) eco/design.py $(ECO_COPIED))
+
+$(E)/design.json: $(ECO_STAMPS)/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	python3 eco/design.py --source $(ECO_SRC) --out $@
+
+eco-source: $(E)/design.json
+
+# Release 3.1's synthesized netlist with the same cells and connections, for equiv
+$(ECO_STAMPS)/synth: $(B)/1_synth.v FORCE
+	$(call eco_digest,$(B)/1_synth.v eco/netlist.py)
+
+$(E)/1_synth.v: $(ECO_STAMPS)/synth
+	$(call eco_run,python3 eco/netlist.py --netlist $(B)/1_synth.v --out $@,7_0_netlist)
+	@cat $(ECO_LOGS)/7_0_netlist.log
+
+eco-synth: $(E)/1_synth.v
+
+# Connections, scratch routing with every other wire held, and the wires put back
+$(ECO_STAMPS)/connect: $(B)/6_final.odb FORCE
+	$(call eco_digest,$(B)/6_final.odb eco/connect.tcl eco/settings.tcl $(FLOW_COMMON) flow/settings.tcl)
+
+$(E)/7_1_connect.odb: $(ECO_STAMPS)/connect
+	$(call eco_run,BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb $(OPENROAD) eco/connect.tcl,7_1_connect)
+	@grep -h "^7_1_connect" $(ECO_LOGS)/7_1_connect.log
+
+$(E)/7_2_scratch.def: $(E)/7_1_connect.odb eco/held_def.py
+	$(call eco_run,python3 eco/held_def.py scratch --def-in $(E)/7_1_connect.def --def-out $@ \
+	  --plan $(E)/7_2_route.plan --nets $(E)/7_1_connect.nets --lef $(TECH_LEF_FILE) --top-layer Metal3,7_2_scratch)
+	@cat $(ECO_LOGS)/7_2_scratch.log
+
+$(E)/7_2_routed.def: $(E)/7_2_scratch.def eco/route.tcl
+	$(call eco_run,BUILD_DIR=$(E) $(OPENROAD) eco/route.tcl,7_2_route)
+	@grep -h "^7_2_route\|GRT-0014\|DRT-0199" $(ECO_LOGS)/7_2_route.log | tail -4
+
+$(E)/6_final.def: $(E)/7_2_routed.def eco/finish.tcl
+	python3 eco/held_def.py wiring --def-in $< --def-out $(E)/7_2_routed.wires --plan $(E)/7_2_route.plan \
+	  --old-def $(E)/7_1_connect.def --lef $(TECH_LEF_FILE)
+	$(call eco_run,BUILD_DIR=$(E) $(OPENROAD) eco/finish.tcl,7_3_finish)
+	@grep -h "ANT-\|^7_3" $(ECO_LOGS)/7_3_finish.log | tail -4
+
+eco-route: $(E)/6_final.def
+
+$(E)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(E)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(E) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+ECO_STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(E)/6_final.def \
+  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
+  -rd out_file=$(E)/6_final.gds -rd tech_file=$(E)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+$(E)/6_final.gds: $(E)/6_final.def $(E)/klayout.lyt
+	$(call eco_run,$(ECO_STREAM),7_4_gds)
+
+eco-finish: $(E)/6_final.gds
+
+# Sign-off of release 3.2: both grades' ECO configurations side by side, then the own
+# checks on the ECO database at both grades, with the patched bench for the gate-level
+# latency run
+eco-signoff: $(E)/6_final.gds $(E)/1_synth.v $(E)/design.json
+	@echo "== signoff run, $(ECO_GRADE_NAMES) side by side, logs in $(ECO_LOGS)"
+	status=0; \
+	trap 'kill $$run_120 $$run_135 2> /dev/null; exit 130' INT TERM; \
+	signoff run signoff/$(DESIGN)-eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	  > $(ECO_LOGS)/signoff.log 2>&1 & run_120=$$!; \
+	signoff run signoff/$(DESIGN)-135-eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT_135) \
+	  > $(ECO_LOGS)/signoff-135.log 2>&1 & run_135=$$!; \
+	wait $$run_120 || status=1; \
+	wait $$run_135 || status=1; \
+	cat $(ECO_LOGS)/signoff.log $(ECO_LOGS)/signoff-135.log; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_CHECKS) CHECKS_135=$(ECO_CHECKS_135) \
+	  CHECKS_ODB=$(E)/6_final.odb CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) CHECKS_SIGNOFF_135=$(ECO_SIGNOFF_OUT_135) \
+	  CHECKS_SPARE_REGISTERS=eco/registers.tsv

@@ -1,0 +1,51 @@
+# Release 3.2: STATUS[4] REPORT_STALL from spares on release 3.1's routed database,
+# shared by pagosa_acq-eco.toml (120 MHz) and pagosa_acq-135-eco.toml (135 MHz)
+design = "build/$eco/design.json"
+
+[vars]
+# build folders of release 3.1, the ECO's start, and of the ECO
+run = "pagosa_acq"
+eco = "pagosa_acq_eco"
+
+# Release 3.1's synthesized netlist with the five cells of the change added at the same
+# points (eco/netlist.py), and the database and layout after the ECO
+[files]
+synth = "build/$eco/1_synth.v"
+odb = "build/$eco/6_final.odb"
+gds = "build/$eco/6_final.gds"
+
+[[extra_bench]]
+top = "report_stall_tb"
+files = ["build/$eco/src/tb/report_stall_tb.sv"]
+plusargs = ["+test=single", "+test=no_stall", "+test=first_beat", "+test=middle_beat", "+test=last_beat", "+test=hold", "+test=read_timing"]
+
+# What the change keeps: every cell and base layer, the tree, the pins and outline, and the
+# masks from Via3 up. Spares are reconnected, and only the nets that they join are routed,
+# on Metal2 and Metal3 with pin access on Metal1.
+[frozen]
+start = "build/$run/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "a metal-only change of release 3.1 that may change only the masks of Metal1 to Metal3, Via1 and Via2"
+
+# Bounds set from the count made before the first ECO run (specification, section
+# Release 3.2: 14 nets)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
