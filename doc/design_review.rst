@@ -327,3 +327,70 @@ For the status bit the netlist already holds the decode of the STATUS address, b
      - low
      - The figures now come from the run's own database, where the area is the sum of the spare cells' LEF sizes.
      - Runs r25 and r26 (8,484 µm² in the floorplan check).
+
+Findings on the release 3.2 change
+----------------------------------
+
+The plan of release 3.2 (specification, section Release 3.2: REPORT_STALL from spares, as first written) was reviewed before the first run of the ECO stage, with only the specification, the interface specification and release 3.1's routed database with its netlists and the flow's extracted parasitics, and without the RTL or the scripts. The review traced the named nets back to registers and ports with the cells' Liberty functions, found that the decode net is exactly address 2 with ``code_access`` low, that the flop's reset comes from ``u_rst_core``, and that STATUS[4] reads as the interface specification says for every held address and every state of the read path. It timed the change in OpenSTA with the new branches added to the parasitics at their Manhattan lengths, at 7.407 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, estimated
+     - Release 3.1
+     - Release 3.2
+   * - setup from ``m_axis_tready`` (slow)
+     - +0.357 ns
+     - +0.311 ns
+   * - setup at the spare flop's D (slow)
+     -
+     - +1.48 ns
+   * - setup at ``u_regs.rdata_q[4]`` (slow)
+     - +2.40 ns
+     - +1.86 ns
+   * - hold at the spare flop's D (fast)
+     -
+     - +0.148 ns
+   * - hold at ``u_regs.rdata_q[4]`` (fast)
+     - +0.193 ns
+     - +0.210 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The spare gates, the ties and the tie nets are dont_touch in the database, so the first edit stops: disconnecting ``spare_g00_and2/A`` gives ODB-0370, and with the instance flag cleared ODB-0372 follows on ``spare_g00_tielo_1_net``.
+     - high
+     - The stage clears dont_touch on the five spares and on every net that loses a pin before it moves the pin, and sets it again on the used gates afterwards (``eco/connect.tcl``).
+     - Run r27, and ``frozen`` in both ECO configurations.
+   * - R2
+     - The plan gave no method for keeping the old wires of the four nets that gain pins. ``net16233`` has 16.4 µm of Metal4 and 3 Via3, and ``net12487`` 153.4 µm of Metal4 and 5 Via3. The usual ECO round routes every touched net whole, and the router also moves neighbours, so Metal4 and Via3 would change and the rerouted count would pass 20.
+     - high
+     - The stage routes in a scratch session from the DEF in which every other net is a special net holding its wires. A touched net whose wire reaches Metal4 keeps it, held under a name of its own, and only a branch from its old pin nearest to the new ones is routed (``eco/held_def.py``). The layer-by-layer comparison of the GDS files fails on any change above Metal3.
+     - Run r27 (routing trials and the first stage run), ``frozen`` layers and nets_rerouted, and ``eco-masks``.
+   * - R3
+     - "Metal4, Metal5, TopMetal1 and their vias" are six layers, while the plan spoke of five. If Via3 were left out, a via dropped onto the Metal4 of a branched net would go unchecked.
+     - low
+     - ``[frozen]`` ``layers`` names the six held layers, Via3 to TopMetal1, and ``eco-masks`` compares every layer of the GDS.
+     - ``frozen`` in run r28.
+   * - R4
+     - The plan gave the connections in the layout's names, and ``hold19252``, ``net12487``, ``net16233`` and the clock leaf do not occur in the synthesized netlist, which has no scan flops, so the reference netlist for ``equiv`` could not be built from it literally.
+     - medium
+     - ``eco/netlist.py`` finds the same points in the synthesized netlist by function (``m_axis_tvalid``, ``_24588_``, ``_27561_``, ``_27605_`` into ``_64776_/A``) and adds a ``sg13g2_dfrbpq_1`` on ``clk`` and ``core_rst_n``.
+     - ``equiv`` in runs r27 and r28.
+   * - R5
+     - ``place15237/X`` (sg13g2_buf_16 on the core reset tree, ahead of the spare flop's reset) drives 11 loads against the Liberty default fanout limit of 8, in release 3.1 and in the change alike.
+     - medium
+     - None needed. Three of the 11 loads are sg13g2_antennanp diodes, which sign-off counts as capacitance and not as fanout, so the net has 8 loads against the limit of 8, and ``electrical`` passed on release 3.1 (run r26) and on the change. The static timer's own fanout report still lists the pin.
+     - ``electrical`` in run r28.
+   * - R6
+     - A bench that only drives the handshake and reads STATUS lets a mutant survive that ORs the flop into bit 4 of every register read, which is what the a21oi's A2 left on its tie would do.
+     - medium
+     - The stall bench reads ID, CTRL, both length counters, USER_COUNT and an unmapped address after the stall and after clean reports. The mutant list gained that case, which the bench catches in its ``first`` run (CTRL reads 0x11). Register reset alone and core reset alone are each applied after a stall, and the read at the stall edge is placed at both phases of ``s_axil_aclk``.
+     - ``make eco-mutants`` (20 of 20 caught), CI.

@@ -325,6 +325,8 @@ A group without a flop is 23.5 × 7.56 µm on two rows, and 32.2 µm wide with o
 
 Every register lies within 210 µm of a group's centre, measured as the sum of the x and y distances from the register's centre, and so does every point of the channels 45 µm outside each macro, sampled every 10 µm. Every register on ``clk`` lies within 300 µm of a group with a flop on ``clk``. On release 3.1's routed block the farthest register is 203.6 µm from its group, the farthest channel point 205.6 µm and the farthest register on ``clk`` 293.1 µm from a spare flop (run r26). A check on the routed database holds all three. The scan pin pocket in the south-west corner holds only the buffers of the scan and test pins and is surrounded by macro halos, so it has no group and the check leaves it out.
 
+The reach check judges the groups as placed, used cells included, because a metal-only fix moves no cell and a group's other spares stay free. It lists the used spares by name, and the inventory marks every spare as used or free, so a later fix takes its cells from the free ones.
+
 Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps a load free under the kit's fanout limit of 8. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
 
 The spare flops are built for a fix that must keep full scan, a balanced clock and the core reset while changing only metal.
@@ -368,9 +370,11 @@ The bit is a flop on ``clk`` that takes its own output ORed with ``m_axis_tvalid
 
 The group at ``m_axis_tready`` (g00) holds the set logic, because the handshake nets are long only at a cost to the block's tightest input path. The north-east group beside ``u_regs`` (g41) holds the read term, and the flop's Q runs about 200 µm to it. If hold at the flop's D or at the read register needs more delay than the sign-off run shows, the delay cell of the group on that path is placed in series, and nothing else is added.
 
-The change makes four new nets (the and2 to the or2, the or2 to D, the a21oi to the inverter and the inverter to the delay cell), adds pins to four nets (the ``tvalid_q`` output, the handshake nand2 output, the flop's Q and the address decode), moves one pin on the register-value net, and takes loads off five tie nets of the two groups. Those 14 nets are the only ones that are routed again, before the first run estimated at 14 and bounded at 20 in the sign-off goals. They are routed on Metal1 to Metal3 with every other net held as it is, and the nets that gain pins keep their old wires and gain a branch, since the ``tvalid_q`` output and the address decode already use Metal4. The masks that change are therefore Metal1 to Metal3, Via1 and Via2, and Metal4, Metal5, TopMetal1 and their vias stay as release 3.1 has them. The layer list under ``[frozen]`` names only those five layers.
+The change makes four new nets (the and2 to the or2, the or2 to D, the a21oi to the inverter and the inverter to the delay cell), adds pins to four nets (the ``tvalid_q`` output, the handshake nand2 output, the flop's Q and the address decode), moves one pin on the register-value net, and takes loads off five tie nets of the two groups. Those 14 nets are the only ones that are routed again, counted before the first run and bounded at 20 in the sign-off goals. The spares and the nets that lose a pin are dont_touch in release 3.1, so the stage clears that flag on them before it moves a pin, and sets it again on the used gates.
 
-Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, which include the locked limits of each grade. Their ``[frozen]`` table starts from release 3.1's rebuilt routed database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and outline, with no exception. Their goals bound cells added, removed, resized and moved at 0 and nets rerouted at 20. The ``rtl`` check compares the layout with the patched RTL, in which the bit is ``u_report.stall_q``. The ``equiv`` check compares it with release 3.1's synthesized netlist and the same five cells and their connections added by a script, with the flop named ``spare_g00_dff`` as in the layout, so every other register and cone compares as in release 3.1 and the Booth products need no new proof. The ``rtl`` check must then pair ``spare_g00_dff`` with ``u_report.stall_q`` by function, which it does for renamed registers.
+The router moves any regular wire that stands in its way, so the touched nets are routed in a scratch session read from a DEF in which every other net is a special net drawn exactly as its wires. Special nets are neither routed nor ripped up. A touched net whose wire reaches above Metal3 (the ``tvalid_q`` output and the address decode, both with Metal4) keeps its wire, held in the scratch DEF under a name of its own, and only a branch from its old pin nearest to the new ones is routed. On that pin the held copy gives up the old Via1 and its Metal1 but keeps the via's Metal2, so the new via cannot come closer than the cut spacing. A branch that lands exactly on the old via repeats it, and the repeat is left out, since two cuts in one place are a short to the checker. Every other touched net is routed whole. Routing uses Metal2 and Metal3 only, and the wires come back into release 3.1's database with the wire encoder, so every other object of the database stays as it was. The masks that change are therefore Metal1 to Metal3, Via1 and Via2. Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 stay as release 3.1 has them, and ``[frozen]`` ``layers`` names those six.
+
+Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, which include the locked limits of each grade. Their ``[frozen]`` table starts from release 3.1's rebuilt routed database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and outline, with no exception. Their goals bound cells added, removed, resized and moved at 0 and nets rerouted at 20. The ``rtl`` check compares the layout with the patched RTL, in which the bit is ``u_report.stall_q``. The ``equiv`` check compares it with release 3.1's synthesized netlist with the same five cells added by ``eco/netlist.py``, which finds the same points there by function (``m_axis_tvalid``, the handshake nand2 ``_24588_``, the decode ``_27561_`` and the value ``_27605_`` into ``_64776_``) and names the flop ``spare_g00_dff``, as in the layout. Every other register and cone then compares as in release 3.1, and the Booth products need no new proof. The ``rtl`` check pairs ``spare_g00_dff`` with ``u_report.stall_q`` by function, as it does any renamed register.
 
 The locked testbench runs unchanged on the patched RTL and the ECO netlist, and its STATUS masks leave bit 4 out. A bench of its own drives the handshake and reads STATUS in both ECO configurations, on the RTL and in gate simulation, with mutants of the new logic. The own checks run on the ECO database at both grades, among them the scan shift through every chain with the used flop still in its chain and the four-state reset check with STATUS[4] known after reset.
 

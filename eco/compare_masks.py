@@ -107,8 +107,11 @@ def main():
     if other_cells:
         lines.append('Cells other than vias placed differently: ' + ', '.join(f'{n} ({c})' for n, c in sorted(other_cells.items())))
         bad.append('placed cells')
-    verdict = 'compare_masks: ' + ('PASS, changed only ' + ', '.join(sorted({names.get(k, '?') for k in changed}))
-                                  if not bad else 'FAIL, changed outside the allowed layers: ' + ', '.join(sorted(set(bad))))
+    changed_names = ', '.join(sorted({names.get(key, '?') for key in changed})) or 'nothing'
+    if bad:
+        lines.append('Changed outside the allowed layers: ' + ', '.join(sorted(set(bad))))
+    verdict = (f'compare_masks: PASS, changed only {changed_names}' if not bad
+               else f'compare_masks: FAIL ({len(set(bad))} misses)')
     lines.append(verdict)
     open(args.report, 'w').write('\n'.join(lines) + '\n')
     print('\n'.join(lines))

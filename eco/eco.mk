@@ -16,7 +16,8 @@ ECO_CHECKS_135 ?= build/checks-135-eco
 ECO_SIGNOFF_FLAGS ?=
 TECH_LEF_FILE := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-.PHONY: eco-source eco-synth eco-route eco-finish eco-signoff eco-own-checks signoff-3.1
+.PHONY: eco-source eco-synth eco-route eco-finish eco-signoff eco-own-checks eco-masks eco-masks-selftest eco-mutants \
+  stall-gate selftest-stall-gate eco-own-checks-selftest
 
 # $(call eco_digest,files): a stage reruns when the content of its inputs changes.
 define eco_digest
@@ -115,7 +116,58 @@ eco-signoff: $(E)/6_final.gds $(E)/1_synth.v $(E)/design.json
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+# Masks that the change may alter, from a layer-by-layer comparison with release 3.1's GDS.
+# The selftest allows one layer fewer than the change uses, and must fail.
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+COMPARE_MASKS = python3 eco/compare_masks.py --before $(B)/6_final.gds --after $(E)/6_final.gds \
+  --map $(PLATFORM_DIR)/sg13g2.map
+
+eco-masks: $(E)/6_final.gds
+	$(call own_check,compare_masks,$(ECO_CHECKS),$(COMPARE_MASKS) --report $(ECO_CHECKS)/compare_masks.rpt \
+	  --allowed $(ECO_MASKS))
+
+eco-masks-selftest: $(E)/6_final.gds
+	@mkdir -p $(ECO_CHECKS)/selftest
+	@if $(COMPARE_MASKS) --report $(ECO_CHECKS)/selftest/compare_masks.rpt --allowed $(filter-out Metal3,$(ECO_MASKS)) \
+	    > $(ECO_CHECKS)/selftest/compare_masks.out 2>&1; then \
+	  echo "compare_masks passed with Metal3 held"; false; \
+	else \
+	  tail -1 $(ECO_CHECKS)/selftest/compare_masks.rpt | grep "^compare_masks: FAIL (" && \
+	  echo "compare_masks failed with Metal3 held, as it must"; \
+	fi
+
+# The stall bench at gate level, on the final netlist and on the reference netlist of
+# equiv. Release 3.1's synthesized netlist, which reads 0 in bit 4, is its bad input.
+STALL_GATE = python3 eco/stall_gate.py --bench $(ECO_SRC)/tb/report_stall_tb.sv --config signoff/$(DESIGN).eco.toml \
+  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --period-ns $(CHECKS_PERIOD_NS) --timeout $(CHECKS_TIMEOUT)
+
+stall-gate: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v $(E)/1_synth.v $(E)/design.json
+	$(call own_check,stall_gate,$(CHECKS),$(STALL_GATE) --netlist $(CHECKS_NETLIST) --netlist $(E)/1_synth.v --out $(CHECKS))
+
+selftest-stall-gate: $(CHECKS)/models/sg13g2_liberty.v $(E)/design.json
+	$(call own_check,stall_gate,$(SELFTEST),$(STALL_GATE) --netlist $(B)/1_synth.v --out $(SELFTEST))
+
+# Each own check of the ECO database once on a bad input
+eco-own-checks-selftest:
+	status=0; \
+	$(MAKE) --no-print-directory eco-masks-selftest || status=1; \
+	$(MAKE) --no-print-directory selftest-stall-gate CHECKS=$(ECO_CHECKS) CHECKS_ODB=$(E)/6_final.odb \
+	  && { echo "stall_gate passed on release 3.1's netlist"; status=1; } \
+	  || tail -1 $(ECO_CHECKS)/selftest/stall_gate.rpt | grep "^stall_gate: FAIL ([0-9]* miss" || status=1; \
+	$(MAKE) --no-print-directory own-checks-selftest CHECKS=$(ECO_CHECKS) CHECKS_ODB=$(E)/6_final.odb \
+	  CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) CHECKS_RTL=$(ECO_SRC)/rtl || status=1; \
+	exit $$status
+
+# The mutants of the change, each against the stall bench on the patched RTL
+eco-mutants: $(E)/design.json
+	python3 eco/report_stall_mutants.py $(ECO_SRC) --bench $(ECO_SRC)/tb/report_stall_tb.sv \
+	  --config signoff/$(DESIGN).eco.toml --work $(E)/mutants
+
 eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory stall-gate CHECKS=$(ECO_CHECKS) CHECKS_ODB=$(E)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_CHECKS) CHECKS_135=$(ECO_CHECKS_135) \
 	  CHECKS_ODB=$(E)/6_final.odb CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) CHECKS_SIGNOFF_135=$(ECO_SIGNOFF_OUT_135) \
-	  CHECKS_SPARE_REGISTERS=eco/registers.tsv
+	  CHECKS_SPARE_REGISTERS=eco/registers.tsv CHECKS_RTL=$(ECO_SRC)/rtl || status=1; \
+	exit $$status

@@ -35,6 +35,17 @@ foreach line [split [string trim [read $handle]] "\n"] {
 if {$net ne {}} { $encoder end }
 close $handle
 
+# The used flop keeps its place in its scan chain.
+set flop [$block findInst spare_g00_dff]
+set scan_in [[[$flop findITerm SCD] getNet] getFirstOutput]
+set chain_next {}
+foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    lappend chain_next "[[$iterm getInst] getName]/SCD"
+  }
+}
+puts "7_3_finish: spare_g00_dff scan input from [[$scan_in getInst] getName]/[[$scan_in getMTerm] getName], output to $chain_next"
+
 # The router saw none of the held wires' nets as its own, so a long new branch on a gate
 # could break the antenna rule unseen.
 check_antennas -report_file $reports/7_3_finish.antenna.rpt

@@ -12,6 +12,7 @@ CHECKS_MODES ?= func shift
 CHECKS_CHAINS ?= 12
 CHECKS_TIMEOUT ?= 3600
 CHECKS_SPARE_REGISTERS ?=
+CHECKS_RTL ?= rtl
 
 # Speed grades
 # Stage slack and current density depend on the grade's period and on its sign-off run's
@@ -135,9 +136,12 @@ $(SELFTEST)/no_scan_enable.v: $(CHECKS_NETLIST)
 	@mkdir -p $(@D)
 	sed '0,/\.SCE([^)]*)/s//.SCE(1'"'"'b0)/' $< > $@
 
+# s_axis_tready cut from its driver, and the read register of STATUS[4] with its D open
 $(SELFTEST)/no_tready.v: $(CHECKS_NETLIST)
 	@mkdir -p $(@D)
-	sed -e 's/\.\([A-Z]*\)(s_axis_tready)/.\1(damaged_tready)/' -e 's/^ *assign s_axis_tready = .*;//' $< > $@
+	sed -e 's/\.\([A-Z]*\)(s_axis_tready)/.\1(damaged_tready)/' -e 's/^ *assign s_axis_tready = .*;//' \
+	  -e '/u_regs\.rdata_q\[4\]\$$_DFFE_PN0P_ /,/);/s/\.D([^)]*)/.D(damaged_status)/' $< > $@
+	@grep -q 'damaged_status' $@
 
 $(SELFTEST)/no_tvalid.v: $(CHECKS_NETLIST)
 	@mkdir -p $(@D)
@@ -197,7 +201,7 @@ OWN_CHECKS += multiplier-cones
 CHECKS_POINTS ?= $(CHECKS_SIGNOFF)/rtl/points.txt
 DAMAGED_PRODUCT ?= u_fft.u_tw3.product_rr_s1[12]
 MULTIPLIER_CONES = python3 scripts/checks/multiplier_cones.py --top $(DESIGN) --liberty $(KIT_TYPICAL_LIB) \
-  --rtl rtl --points $(CHECKS_POINTS) --jobs 4 --timeout $(CHECKS_TIMEOUT)
+  --rtl $(CHECKS_RTL) --points $(CHECKS_POINTS) --jobs 4 --timeout $(CHECKS_TIMEOUT)
 .PHONY: multiplier-cones selftest-multiplier-cones
 
 multiplier-cones: $(CHECKS_NETLIST)

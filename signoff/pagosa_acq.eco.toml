@@ -17,7 +17,20 @@ gds = "build/$eco/6_final.gds"
 [[extra_bench]]
 top = "report_stall_tb"
 files = ["build/$eco/src/tb/report_stall_tb.sv"]
-plusargs = ["+test=single", "+test=no_stall", "+test=first_beat", "+test=middle_beat", "+test=last_beat", "+test=hold", "+test=read_timing"]
+plusargs = [
+  "+test=quiet",
+  "+test=first",
+  "+test=middle",
+  "+test=last",
+  "+test=middle +aclk_offset_ps=1000",
+  "+test=last +aclk_offset_ps=500",
+  "+test=first +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=quiet +seed=5 +aclk_offset_ps=1000",
+  "+test=random +seed=2",
+  "+test=random +seed=3 +aclk_offset_ps=500",
+  "+test=random +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=random +seed=6 +aclk_offset_ps=1000",
+]
 
 # What the change keeps: every cell and base layer, the tree, the pins and outline, and the
 # masks from Via3 up. Spares are reconnected, and only the nets that they join are routed,

@@ -39,6 +39,16 @@ def main():
         status = "ok" if unknown == "0" else "MISS"
         misses += status != "ok"
         rows.append((signal, unknown, first if first != "-1" else "-", status))
+    # STATUS: BUSY, the user, the report flag and REPORT_STALL (bits 4:0) and PEAK_DEPTH
+    # (15:8) must be known in the first read after the resets, and REPORT_STALL clear.
+    status = re.search(r"^STATUS ([01xzXZ]{32})$", output, re.M)
+    if not status:
+        sys.exit(f"the simulation gave no STATUS read, see {log_path}")
+    word = status.group(1)[::-1]
+    fields = word[0:5] + word[8:16]
+    status_ok = all(bit in "01" for bit in fields) and word[4] == "0"
+    misses += not status_ok
+    rows.append(("STATUS[4:0], [15:8] in the first read", status.group(1)[-16:], "-", "ok" if status_ok else "MISS"))
     samples, start, release = summary.groups()
     lines = [f"Control outputs of {options.netlist} in Icarus, four-state, from a start of X",
              f"Both resets low from cycle 0 and released at clk cycle {release}. Outputs are sampled in the",

@@ -73,6 +73,22 @@ module reset_xcheck_tb;
     samples++;
   endtask
 
+  // STATUS in the first read after both resets: every defined field known, and the
+  // sticky REPORT_STALL bit clear
+  logic [31:0] status_word;
+  task automatic read_status();
+    @(negedge s_axil_aclk);
+    s_axil_araddr = 13'h008;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    @(posedge s_axil_aclk);
+    while (s_axil_arready !== 1'b1) @(posedge s_axil_aclk);
+    @(negedge s_axil_aclk);
+    s_axil_arvalid = 1'b0;
+    while (s_axil_rvalid !== 1'b1) @(negedge s_axil_aclk);
+    status_word = s_axil_rdata;
+  endtask
+
   initial begin
     for (int cycle = 0; cycle < RESET_CYCLES + AFTER_CYCLES; cycle++) begin
       @(negedge clk);
@@ -87,7 +103,15 @@ module reset_xcheck_tb;
                unknown[bit_index] ? first[bit_index] : -1);
     end
     $display("SAMPLES %0d FROM %0d RELEASE %0d", samples, FIRST_SAMPLE, RESET_CYCLES);
+    fork
+      read_status();
+      begin
+        repeat (64) @(posedge clk);
+        status_word = 'x;
+        $display("STATUS read not answered");
+      end
+    join_any
+    $display("STATUS %b", status_word);
     $finish;
   end
-
 endmodule
