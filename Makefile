@@ -194,8 +194,8 @@ correlation: $(B)/6_final.odb
 	  cat $(B)/reports/correlation_$$method.txt; \
 	done
 
-# Layout picture for the README, of the release's database
-PICTURE_DB ?= $(B)/6_final.odb
+# Layout picture for the README, of the release's database, release 3.2's ECO database
+PICTURE_DB ?= build/$(DESIGN)_eco/6_final.odb
 picture: runs/layout.png
 runs/layout.png: $(PICTURE_DB) flow/picture.tcl
 	DATABASE=$< DRAWING=$(dir $<)layout.mvg $(OPENROAD) flow/picture.tcl

@@ -222,7 +222,7 @@ The AXI4-Lite slave decodes ``s_axil_awaddr[12:2]`` and ``s_axil_araddr[12:2]``.
      -
      - code spectrum word k of user u at 0x1000 + 1024·u + 4·k: [11:0] I, [27:16] Q; the engine uses only these bits, but all 32 are stored and read back
 
-STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. REPORT_STALL is set by every ``clk`` edge at which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, so a beat that is accepted in the cycle in which it is offered never sets it, and a beat that waits one cycle does. It then stays set, through later beats and reports and through ``s_axil_aresetn``, until ``rst_n`` clears it. A read word holds the register values at the ``s_axil_aclk`` edge at which ``s_axil_rvalid`` rises. Since ``s_axil_aclk`` rises with every second ``clk`` edge, the first read that shows a stall is one whose ``s_axil_rvalid`` rises one or two ``clk`` cycles after the edge that saw the stall, and a read whose ``s_axil_rvalid`` rises at that edge itself still returns 0 in bit 4. Release 3.1 and earlier read 0 in bit 4. Each counter changes at the ``clk`` edge after its event's acceptance edge: SHORT_COUNT and LONG_COUNT one edge after that of the beat that ends the snapshot short or long, USER_COUNT one edge after that of a report's last beat. ``s_axil_rdata`` carries the read word only while ``s_axil_rvalid`` is high. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
+STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. REPORT_STALL is set by every ``clk`` edge at which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, so a beat that is accepted in the cycle in which it is offered never sets it, and a beat that waits one cycle does. It then stays set, through later beats and reports and through ``s_axil_aresetn``, until ``rst_n`` clears it. A read word holds the register values at the ``s_axil_aclk`` edge at which ``s_axil_rvalid`` rises. Since ``s_axil_aclk`` rises with every second ``clk`` edge, the first read that shows a stall is one whose ``s_axil_rvalid`` rises one or two ``clk`` cycles after the edge that saw the stall, and a read whose ``s_axil_rvalid`` rises at that edge itself still returns 0 in bit 4. This holds at every phase of ``s_axil_aclk`` within its 1.0 ns window, because every path from ``clk`` into the read word is held past the window. A simulation without cell delays shows the new value there once ``s_axil_aclk`` lags, so the testbench judges that read only with no lag. Release 3.1 and earlier read 0 in bit 4. Each counter changes at the ``clk`` edge after its event's acceptance edge: SHORT_COUNT and LONG_COUNT one edge after that of the beat that ends the snapshot short or long, USER_COUNT one edge after that of a report's last beat. ``s_axil_rdata`` carries the read word only while ``s_axil_rvalid`` is high. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
 
 The slave handles one access at a time. A write needs both its address and its data. ``s_axil_awready`` and ``s_axil_wready`` rise together, for one cycle, once both are valid and the slave is idle, and the order in which the host offers them is free. When a read and a write are valid in the same idle cycle, the write is taken first, so a read of the same address returns the new value. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until accepted.
 

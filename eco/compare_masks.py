@@ -7,13 +7,22 @@ layer that it draws on; any other cell that differs counts against all of its la
 """
 import argparse
 import collections
+import re
 import sys
 
 import klayout.db as kdb
 
 
-def layer_names(map_path):
+def layer_names(map_path, properties_path=None):
     names = {}
+    # The layer properties give every drawn layer a name, base layers included.
+    if properties_path:
+        text = open(properties_path).read()
+        for name, source in re.findall(r'<name>([^<]+)</name>\s*<source>(\d+/\d+)', text):
+            layer, datatype = (int(value) for value in source.split('/'))
+            kind = name.split('.', 1)
+            names[(layer, datatype)] = kind[0] if len(kind) == 1 or kind[1] == 'drawing' else f'{kind[0]} {kind[1]}'
+        return names
     for line in open(map_path):
         words = line.split()
         if len(words) >= 4 and not words[0].startswith('#') and words[2].isdigit() and words[3].isdigit():
@@ -48,10 +57,11 @@ def main():
     parser.add_argument('--before', required=True)
     parser.add_argument('--after', required=True)
     parser.add_argument('--map', required=True)
+    parser.add_argument('--layer-properties', help='KLayout layer properties, for the names of base layers')
     parser.add_argument('--report', required=True)
     parser.add_argument('--allowed', nargs='*', default=[], help='layers that may change')
     args = parser.parse_args()
-    names = layer_names(args.map)
+    names = layer_names(args.map, args.layer_properties)
 
     before, before_top = read(args.before)
     after, after_top = read(args.after)

@@ -17,7 +17,7 @@ ECO_SIGNOFF_FLAGS ?=
 TECH_LEF_FILE := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 .PHONY: eco-source eco-synth eco-route eco-finish eco-signoff eco-own-checks eco-masks eco-masks-selftest eco-mutants \
-  stall-gate selftest-stall-gate eco-own-checks-selftest
+  stall-gate selftest-stall-gate eco-own-checks-selftest eco-paths eco-mutants-selftest
 
 # $(call eco_digest,files): a stage reruns when the content of its inputs changes.
 define eco_digest
@@ -102,7 +102,7 @@ eco-finish: $(E)/6_final.gds
 # Sign-off of release 3.2: both grades' ECO configurations side by side, then the own
 # checks on the ECO database at both grades, with the patched bench for the gate-level
 # latency run
-eco-signoff: $(E)/6_final.gds $(E)/1_synth.v $(E)/design.json
+eco-signoff: $(E)/6_final.gds $(B)/6_final.gds $(E)/1_synth.v $(E)/design.json
 	@echo "== signoff run, $(ECO_GRADE_NAMES) side by side, logs in $(ECO_LOGS)"
 	status=0; \
 	trap 'kill $$run_120 $$run_135 2> /dev/null; exit 130' INT TERM; \
@@ -120,13 +120,13 @@ eco-signoff: $(E)/6_final.gds $(E)/1_synth.v $(E)/design.json
 # The selftest allows one layer fewer than the change uses, and must fail.
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
 COMPARE_MASKS = python3 eco/compare_masks.py --before $(B)/6_final.gds --after $(E)/6_final.gds \
-  --map $(PLATFORM_DIR)/sg13g2.map
+  --map $(PLATFORM_DIR)/sg13g2.map --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
 
-eco-masks: $(E)/6_final.gds
+eco-masks: $(E)/6_final.gds $(B)/6_final.gds
 	$(call own_check,compare_masks,$(ECO_CHECKS),$(COMPARE_MASKS) --report $(ECO_CHECKS)/compare_masks.rpt \
 	  --allowed $(ECO_MASKS))
 
-eco-masks-selftest: $(E)/6_final.gds
+eco-masks-selftest: $(E)/6_final.gds $(B)/6_final.gds
 	@mkdir -p $(ECO_CHECKS)/selftest
 	@if $(COMPARE_MASKS) --report $(ECO_CHECKS)/selftest/compare_masks.rpt --allowed $(filter-out Metal3,$(ECO_MASKS)) \
 	    > $(ECO_CHECKS)/selftest/compare_masks.out 2>&1; then \
@@ -158,10 +158,40 @@ eco-own-checks-selftest:
 	  CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) CHECKS_RTL=$(ECO_SRC)/rtl || status=1; \
 	exit $$status
 
+# Paths of the change on release 3.1's and the ECO's database at both grades, setup at the
+# slow corner and hold at the fast one, each with its sign-off run's parasitics
+ECO_BASE_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+ECO_BASE_SIGNOFF_OUT_135 ?= $(SIGNOFF_OUT_135)
+eco-paths:
+	@mkdir -p $(E)/reports
+	@rm -f $(E)/reports/paths.txt
+	@for run in "3.1 $(B)/6_final.odb $(ECO_BASE_SIGNOFF_OUT) $(word 1,$(GRADE_PERIODS))" \
+	    "3.1 $(B)/6_final.odb $(ECO_BASE_SIGNOFF_OUT_135) $(word 2,$(GRADE_PERIODS))" \
+	    "3.2 $(E)/6_final.odb $(ECO_SIGNOFF_OUT) $(word 1,$(GRADE_PERIODS))" \
+	    "3.2 $(E)/6_final.odb $(ECO_SIGNOFF_OUT_135) $(word 2,$(GRADE_PERIODS))"; do \
+	  set -- $$run; \
+	  for corner in slow fast; do \
+	    CHECK_CORNER=$$corner CHECK_ODB=$$2 CHECK_SPEF_DIR=$$3/parasitics CHECK_CONSTRAINTS=constraints \
+	      CLK_PERIOD_NS=$$4 CHECK_OUT=$(E)/reports/paths.part $(CHECKS_OPENROAD) eco/paths.tcl \
+	      > $(E)/logs/paths_$$1_$$4_$$corner.log 2>&1 || { tail -5 $(E)/logs/paths_$$1_$$4_$$corner.log; exit 1; }; \
+	    sed "s/^/release $$1 /" $(E)/reports/paths.part >> $(E)/reports/paths.txt; \
+	  done; \
+	done
+	@cat $(E)/reports/paths.txt
+
 # The mutants of the change, each against the stall bench on the patched RTL
 eco-mutants: $(E)/design.json
 	python3 eco/report_stall_mutants.py $(ECO_SRC) --bench $(ECO_SRC)/tb/report_stall_tb.sv \
 	  --config signoff/$(DESIGN).eco.toml --work $(E)/mutants
+
+# Release 3.1's RTL as the unmutated design must fail the stall bench, and so the script.
+eco-mutants-selftest: $(E)/design.json
+	@if python3 eco/report_stall_mutants.py . --bench $(ECO_SRC)/tb/report_stall_tb.sv \
+	    --config signoff/$(DESIGN).eco.toml --work $(E)/mutants-selftest --only no_reset > $(E)/logs/mutants_selftest.log 2>&1; then \
+	  echo "the mutant script passed on release 3.1's RTL"; false; \
+	else \
+	  tail -1 $(E)/logs/mutants_selftest.log; echo "the mutant script failed on release 3.1's RTL, as it must"; \
+	fi
 
 eco-own-checks:
 	status=0; \

@@ -11,7 +11,7 @@ set period [format %.3f [get_property [get_clocks clk] period]]
 proc worst {label args} {
   set paths [find_timing_paths -path_delay $::kind {*}$args -group_path_count 1]
   if {![llength $paths]} {
-    error "no path $label"
+    return [list $label none - -]
   }
   set path [lindex $paths 0]
   set from [string map {\\ {}} [get_full_name [get_property $path startpoint]]]
@@ -24,6 +24,8 @@ lappend rows [worst "from m_axis_tready" -from [get_ports m_axis_tready]]
 lappend rows [worst "to the stall flop's D" -to [get_pins spare_g00_dff/D]]
 lappend rows [worst "through the read term" -through [get_pins spare_g41_inv_1/Y]]
 lappend rows [worst "to read data bit 4" -to [get_pins {u_regs.rdata_q\[4\]$_DFFE_PN0P_/D}]]
+lappend rows [worst "from the stall flop to read data bit 4" -from [get_cells spare_g00_dff] \
+  -to [get_pins {u_regs.rdata_q\[4\]$_DFFE_PN0P_/D}]]
 lappend rows [worst "from the stall flop" -from [get_cells spare_g00_dff]]
 
 set out [required CHECK_OUT]

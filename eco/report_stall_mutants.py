@@ -2,6 +2,7 @@
 """Hand-written mutants of STATUS.REPORT_STALL, each run against report_stall_tb."""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -75,6 +76,9 @@ def apply_mutant(source, folder, edits):
 
 
 def build(folder, objects, log_path, bench, clock_gate_models):
+    # A build folder left from an earlier run could hold an older mutant's model.
+    if os.path.exists(objects):
+        shutil.rmtree(objects)
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     with open(os.path.join(folder, "design.json")) as handle:
         files = [os.path.join(folder, name) for name in json.load(handle)["files"]]
@@ -120,6 +124,7 @@ def main():
     parser.add_argument("--period-ns", default="8.333")
     parser.add_argument("--timeout", type=int, default=60)
     parser.add_argument("--only", action="append", default=[], help="mutant names to run")
+    parser.add_argument("--jobs", type=int, default=3, help="mutants built and run at once")
     options = parser.parse_args()
 
     with open(options.config, "rb") as handle:
@@ -148,19 +153,25 @@ def main():
     for name in names:
         apply_mutant(source, os.path.join(options.work, name), MUTANTS[name])
 
-    survivors = []
-    for name in names:
+    def judge(name):
         start = time.time()
         folder = os.path.join(options.work, name)
         objects = folder + ".obj"
         if not build(folder, objects, folder + ".build.log", bench, clock_gate_models):
-            sys.exit(f"mutant {name} does not build, see {folder}.build.log")
+            return name, None, time.time() - start
         failed = run_bench(os.path.join(objects, "bench"), runs, options.period_ns, options.timeout,
                            folder + ".log", stop_on_failure=True)
-        verdict = f"caught by {failed[0]}" if failed else "SURVIVED"
-        print(f"{name:24} {verdict} ({time.time() - start:.0f} s)", flush=True)
-        if not failed:
-            survivors.append(name)
+        return name, failed, time.time() - start
+
+    survivors = []
+    with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
+        for name, failed, seconds in pool.map(judge, names):
+            if failed is None:
+                sys.exit(f"mutant {name} does not build, see {os.path.join(options.work, name)}.build.log")
+            verdict = f"caught by {failed[0]}" if failed else "SURVIVED"
+            print(f"{name:24} {verdict} ({seconds:.0f} s)", flush=True)
+            if not failed:
+                survivors.append(name)
 
     print(f"{len(names) - len(survivors)} of {len(names)} mutants caught")
     sys.exit(1 if survivors else 0)

@@ -266,3 +266,23 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 672,569
      - r26-release.rst
+   * - r27
+     - ECO stage as first committed (b227a6f) on release 3.1's rebuilt database, sign-off with ``--only logic,timing,layout,decks``
+     - routing trials in a scratch copy, then the ECO database: SIGNOFF FAIL on ``frozen`` (layers named the wrong way round) and ``routing`` (a repeated Via1 on a branched net)
+     - +1.022 (120), +0.290 (135)
+     - 0
+     - +0.070
+     - 0
+     - 1 (routing check)
+     - 672,569
+     - r27-eco-first.rst
+   * - r28
+     - ECO stage of 6f86631 on release 3.1's rebuilt database (release 3.2 candidate), sign-off with ``--record``
+     - ECO database and GDS, both ECO configurations, own checks at both grades, views and view checks: SIGNOFF PASS of ``pagosa_acq-eco`` (47.58 mW) and ``pagosa_acq-135-eco`` (53.52 mW), 0 cells added, removed, resized or moved, 14 nets rerouted, masks Metal1 to Metal3, Via1 and Via2
+     - +1.022 (120), +0.290 (135)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 672,569
+     - r28-candidate.rst
