@@ -59,7 +59,7 @@ $(E)/1_synth.v: $(ECO_STAMPS)/synth
 eco-synth: $(E)/1_synth.v
 
 # Connections, scratch routing with every other wire held, and the wires put back
-$(ECO_STAMPS)/connect: $(B)/6_final.odb FORCE
+$(ECO_STAMPS)/connect: $(B)/6_final.def FORCE
 	$(call eco_digest,$(B)/6_final.odb eco/connect.tcl eco/settings.tcl $(FLOW_COMMON) flow/settings.tcl)
 
 $(E)/7_1_connect.odb: $(ECO_STAMPS)/connect
