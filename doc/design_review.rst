@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, the release 1.2 change before its first ECO run, the release 2.0 power plan before its RTL, and the 135 MHz plan of release 3.0 while its first builds were placed, before the flow of the release was settled. Each review was held by reviewers who had no part in the plan or the change. For the plan they had only the requirements and the plan to hand, for the ECO the change with its stage, the interface specification and the frozen database, and for the 135 MHz plan the specification with the plan, the interface specification and release 2.0's routed database, without the RTL or the flow scripts. They worked concrete cases through them and reported only faults that they could show. Each finding below comes with its failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
+The plan was reviewed against the requirements before design work began, the release 1.2 change before its first ECO run, the release 2.0 power plan before its RTL, the 135 MHz plan of release 3.0 while its first builds were placed, before the flow of the release was settled, the spare-cell plan of release 3.1 before its final runs, and the release 3.2 change before its first ECO run. Each review was held by reviewers who had no part in the plan or the change. For the plan they had only the requirements and the plan to hand, for the ECO the change with its stage, the interface specification and the frozen database, for the 135 MHz plan the specification with the plan, the interface specification and release 2.0's routed database, and for the release 3.2 change the specification with its plan, the interface specification and release 3.1's routed database, in the last two cases without the RTL or the flow scripts. They worked concrete cases through them and reported only faults that they could show. Each finding below comes with its failing case. The plan was then fixed as stated, and every serious finding has a test or a run in the project. A second set of cases, found later by reading the plan, follows the first table.
 
 Findings on the plan
 --------------------

@@ -8,6 +8,40 @@ Views
 
 ``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each grade and mode (``pagosa_acq_func.sdc`` and ``pagosa_acq_shift.sdc`` for 120 MHz, ``pagosa_acq-135_func.sdc`` and ``pagosa_acq-135_shift.sdc`` for 135 MHz), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
 
+Release 3.2 and REPORT_STALL
+----------------------------
+
+Release 3.2 adds STATUS[4] REPORT_STALL as a metal-only change of release 3.1 (``doc/interface.rst``, section Registers). A host can read it to learn whether the chip ever held a report beat, which costs the report stream nothing while the bit is clear. Every port, its timing budget and every other register bit and cycle is release 3.1's, and so are the outline, the pins, the supply straps, every cell and its place, and the LEF, which still equals release 1.2's.
+
+.. list-table:: Views of release 3.2 (run r29)
+   :header-rows: 1
+
+   * - View
+     - Take again
+     - Why
+   * - GDS
+     - yes
+     - Metal1, Via1, Metal2, Via2 and Metal3 change; the base layers, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 do not
+   * - netlist
+     - yes
+     - five spare cells are connected, and four nets are new
+   * - SPEF
+     - yes
+     - 14 nets are routed again
+   * - Liberty models
+     - yes
+     - 82 arcs of the slow model and 74 of the fast one moved against release 3.1's (run r26). The ``m_axis_tready`` setup constraint grew by 41 ps and the ``m_axis_tvalid`` clock-to-output delay by 25 ps at the slow corner, from the taps on their nets. The other arcs, on ``m_axis_tdata``, ``m_axis_tlast`` and a few ``s_axil`` and ``scan_out`` pins, moved by at most 15 ps, from coupling to the new wires.
+   * - SDC
+     - no
+     - byte for byte release 3.1's
+   * - LEF
+     - no
+     - equal to release 1.2's (``view-lef-frozen``)
+
+The masks that must be made again are Metal1, Via1, Metal2, Via2 and Metal3. Only the vias and their pads change on Metal1, at the pins of the spares and of the cells whose nets the change taps. A chip that has release 3.1's base masks and upper metal takes release 3.2 with those five masks alone.
+
+The stall flop is ``spare_g00_dff``. It keeps its clock leaf, its core reset and its place in scan chain 10, 243rd of 398 flops, between ``u_report.tdata_q[43]`` and ``u_report.tlast_q``, so the chains and their lengths are release 3.1's and only the test patterns change. Five of the 778 spares are now used (``runs/spares.tsv``), and the reach check counts them for their groups, since a group's other spares stay free. The paths that the change touches keep at least +0.346 ns of setup and +0.126 ns of hold at 7.407 ns (``runs/r28-candidate.rst``), and the power on the workload is the same as release 3.1's to 0.01 mW, because the workload stalls no beat.
+
 Release 3.1 and the spare cells
 -------------------------------
 
@@ -595,11 +629,11 @@ The power budget is 48 mW on this workload. Most of the saving is in the FFT's d
 What sign-off leaves unchecked
 ------------------------------
 
-Release 3.1 (run r26) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
+Release 3.2 (run r29) passed every sign-off check of both grades and the project's own checks, but these were not checked and are left to the chip:
 
 * metal density, which the DRC run did not check;
 * the inside of the SRAM macros, which are black boxes to DRC and LVS;
 * dynamic IR drop, since only static drop was computed, with ideal supplies at the assumed feed points;
 * glitch power, as above;
 * the SRAMs' cycle time at 7.407 ns, for which the kit gives no figure, beyond the clock pulse width that sign-off checks;
-* any fix made from the spares, none of which has been built; the review of the plan estimated the timing of three such fixes (design review, findings on the spare-cell plan).
+* the power of a workload that stalls the report stream, since the sign-off workload stalls no beat.

@@ -34,8 +34,74 @@ Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is
      - b229769
      - r26
      - spare cells for metal-only fixes, at both grades in the frozen outline
+   * - 3.2
+     - b5effa6
+     - r29
+     - STATUS[4] REPORT_STALL from five spares, a metal-only change of release 3.1
 
 Releases 1.2 and 2.0 are still rebuilt from their commits with ``make release``, and runs r14 and r18 were their sign-offs. The lock has since gained the 135 MHz grade's limits, which neither commit carries, so their sign-off now fails the lock check as well. Release 1.2's build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+
+Release 3.2
+-----------
+
+Release 3.2 is commit b5effa6. It adds STATUS[4] REPORT_STALL, a sticky bit that is set by any ``clk`` edge with ``m_axis_tvalid`` high and ``m_axis_tready`` low and cleared only by ``rst_n`` (``doc/interface.rst``, section Registers). Every other register bit, port and cycle is release 3.1's. The bit is made from five of release 3.1's spare cells, the flop, and2 and or2 of the group at ``m_axis_tready`` and the a21oi and an inverter of the group beside ``u_regs`` (specification, section Release 3.2), so only metal and via masks change. Every cell, master, place and orientation stays as release 3.1 has it, fill and taps included, and the outline, the pins and the LEF are unchanged.
+
+Release 3.1's RTL, constraints and flow are in the tree unchanged, and ``make`` builds its routed database first. ``eco/report_stall.patch`` changes the RTL, the model and the benches in a copy, and adds the stall bench. The ECO stage reconnects the spares on release 3.1's routed database and routes only the 14 nets that they join, on Metal2 and Metal3, in a scratch session in which every other wire is held. Both grades are signed off by configurations of their own, ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, with the locked limits, a ``[frozen]`` table that starts from release 3.1's database and keeps its base layers, placement, clock tree, ports, pins, pin order, outline and every layer from Via3 up, and goals of 0 cells added, removed, resized and moved and at most 20 nets rerouted.
+
+From a clean clone of b5effa6, ``make release`` rebuilt release 3.1 to GDS, applied the ECO, ran both ECO configurations and the own checks at both grades, and built and checked the views (run r29, ``runs/r29-release.rst``), repeating the candidate run r28 (``runs/r28-candidate.rst``).
+
+.. list-table:: Release 3.2 against release 3.1 (runs r26 and r29, paths from ``make eco-paths`` on runs r28 and r29, with release 3.1's parasitics extracted again)
+   :header-rows: 1
+
+   * - Figure
+     - 3.1 at 120 MHz
+     - 3.2 at 120 MHz
+     - 3.1 at 135 MHz
+     - 3.2 at 135 MHz
+   * - Setup at the slow corner
+     - +1.022 ns
+     - +1.022 ns
+     - +0.290 ns
+     - +0.290 ns
+   * - Hold, worst corner
+     - +0.070 ns
+     - +0.070 ns
+     - +0.070 ns
+     - +0.070 ns
+   * - Setup from ``m_axis_tready``
+     - +1.304 ns
+     - +1.272 ns
+     - +0.378 ns
+     - +0.346 ns
+   * - Setup at read data bit 4
+     - +3.330 ns
+     - +2.890 ns
+     - +2.404 ns
+     - +1.964 ns
+   * - Hold at read data bit 4
+     - +0.211 ns
+     - +0.213 ns
+     - +0.211 ns
+     - +0.213 ns
+   * - Power on the workload
+     - 47.58 mW
+     - 47.58 mW
+     - 53.52 mW
+     - 53.52 mW
+   * - Cells added, removed, resized, moved
+     -
+     - 0
+     -
+     - 0
+   * - Nets rerouted
+     -
+     - 14
+     -
+     - 14
+
+The masks that change, from the layer-by-layer comparison of release 3.1's and release 3.2's GDS files (``make eco-masks``, run r29), are Metal1, Via1, Metal2, Via2 and Metal3. Metal2 and Metal3 gain and lose wires, and Metal1 and Via1 change only at the new vias on the spares' and tapped cells' pins. The base layers, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged.
+
+The views to take again are the GDS, the netlist, the SPEF and the Liberty models, and the LEF and SDC are unchanged (``doc/integration.rst``). CI on a clean clone of b5effa6 passed 17 of 17 steps in 16 minutes. The commits after b5effa6 add records and documents and one CI step, the top bench's runs at 7.407 ns on the patched RTL, and change no build result.
 
 Release 3.1
 -----------

@@ -368,15 +368,15 @@ The bit is a flop on ``clk`` that takes its own output ORed with ``m_axis_tvalid
      - A from the a21oi, Y to the first of the three hold delay cells that lead to ``u_regs.rdata_q[4]``, which the nand2 drove before
      - the new term enters ahead of those delay cells, so hold at the read register keeps their margin
 
-The group at ``m_axis_tready`` (g00) holds the set logic, because the handshake nets are long only at a cost to the block's tightest input path. The north-east group beside ``u_regs`` (g41) holds the read term, and the flop's Q runs about 200 µm to it. If hold at the flop's D or at the read register needs more delay than the sign-off run shows, the delay cell of the group on that path is placed in series, and nothing else is added.
+The group at ``m_axis_tready`` (g00) holds the set logic, because a long tap on the handshake nets would cost the block's tightest input path. The north-east group beside ``u_regs`` (g41) holds the read term, and the flop's Q runs about 200 µm to it. A delay cell of either group was kept for hold at the flop's D or at the read register, and neither was needed: at the fast corner those paths hold by +0.152 and +0.213 ns (run r28).
 
 The change makes four new nets (the and2 to the or2, the or2 to D, the a21oi to the inverter and the inverter to the delay cell), adds pins to four nets (the ``tvalid_q`` output, the handshake nand2 output, the flop's Q and the address decode), moves one pin on the register-value net, and takes loads off five tie nets of the two groups. Those 14 nets are the only ones that are routed again, counted before the first run and bounded at 20 in the sign-off goals. The spares and the nets that lose a pin are dont_touch in release 3.1, so the stage clears that flag on them before it moves a pin, and sets it again on the used gates.
 
 The router moves any regular wire that stands in its way, so the touched nets are routed in a scratch session read from a DEF in which every other net is a special net drawn exactly as its wires. Special nets are neither routed nor ripped up. A touched net whose wire reaches above Metal3 (the ``tvalid_q`` output and the address decode, both with Metal4) keeps its wire, held in the scratch DEF under a name of its own, and only a branch from its old pin nearest to the new ones is routed. On that pin the held copy gives up the old Via1 and its Metal1 but keeps the via's Metal2, so the new via cannot come closer than the cut spacing. A branch that lands exactly on the old via repeats it, and the repeat is left out, since two cuts in one place are a short to the checker. Every other touched net is routed whole. Routing uses Metal2 and Metal3 only, and the wires come back into release 3.1's database with the wire encoder, so every other object of the database stays as it was. The masks that change are therefore Metal1 to Metal3, Via1 and Via2. Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 stay as release 3.1 has them, and ``[frozen]`` ``layers`` names those six.
 
-Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, which include the locked limits of each grade. Their ``[frozen]`` table starts from release 3.1's rebuilt routed database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and outline, with no exception. Their goals bound cells added, removed, resized and moved at 0 and nets rerouted at 20. The ``rtl`` check compares the layout with the patched RTL, in which the bit is ``u_report.stall_q``. The ``equiv`` check compares it with release 3.1's synthesized netlist with the same five cells added by ``eco/netlist.py``, which finds the same points there by function (``m_axis_tvalid``, the handshake nand2 ``_24588_``, the decode ``_27561_`` and the value ``_27605_`` into ``_64776_``) and names the flop ``spare_g00_dff``, as in the layout. Every other register and cone then compares as in release 3.1, and the Booth products need no new proof. The ``rtl`` check pairs ``spare_g00_dff`` with ``u_report.stall_q`` by function, as it does any renamed register.
+Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, which include the locked limits of each grade. Their ``[frozen]`` table starts from release 3.1's rebuilt routed database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and outline, with no exception. Their goals bound cells added, removed, resized and moved at 0 and nets rerouted at 20. The ``rtl`` check compares the layout with the patched RTL, in which the bit is ``u_report.stall_q``. The ``equiv`` check compares it with release 3.1's synthesized netlist with the same five cells added by ``eco/netlist.py``, which finds the same points there by function (``m_axis_tvalid``, the handshake nand2 ``_24588_``, the decode ``_27561_`` and the value ``_27605_`` into ``_64776_``) and names the flop ``spare_g00_dff``, as in the layout. Every other register and cone then compares as in release 3.1, and the Booth products need no new proof. The ``rtl`` check pairs ``spare_g00_dff`` with ``u_report.stall_q`` by function, as it does any renamed register, and run r28 lists ``u_report.stall_q`` neither as undecided nor as found only in the RTL.
 
-The locked testbench runs unchanged on the patched RTL and the ECO netlist, and its STATUS masks leave bit 4 out. A bench of its own drives the handshake and reads STATUS in both ECO configurations, on the RTL and in gate simulation, with mutants of the new logic. The own checks run on the ECO database at both grades, among them the scan shift through every chain with the used flop still in its chain and the four-state reset check with STATUS[4] known after reset.
+The locked testbench runs unchanged on the patched RTL and the ECO netlist, and its STATUS masks leave bit 4 out. The stall bench (``tb/report_stall_tb.sv`` in the patch) is an extra bench of both ECO configurations, which sign-off counts for coverage and mutants. The project runs it on the patched RTL and against 20 mutants of the change (``make eco-mutants``), and on the final and the reference netlists (own check ``stall_gate``). The own checks run on the ECO database at both grades, among them the scan shift through every chain with the used flop still in its chain and the four-state reset check with STATUS[4] known after reset.
 
 Power grid
 ----------

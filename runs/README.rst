@@ -286,3 +286,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 672,569
      - r28-candidate.rst
+   * - r29
+     - clean clone of commit b5effa6 (release 3.2)
+     - release 3.1 rebuilt to GDS (DEF byte for byte r26's), ECO database and GDS (DEF byte for byte r28's), both ECO configurations, own checks at both grades, views and view checks: SIGNOFF PASS of ``pagosa_acq-eco`` (47.58 mW) and ``pagosa_acq-135-eco`` (53.52 mW) with ``frozen`` and the record check
+     - +1.022 (120), +0.290 (135)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 672,569
+     - r29-release.rst

@@ -34,6 +34,7 @@ step eco_function bash -c 'signoff run signoff/pagosa_acq-eco.toml --only lock,d
   signoff run signoff/pagosa_acq-135-eco.toml --only lock,design,bench --out build/ci/eco-function-135; second=$?; \
   wait $first && [ $second -eq 0 ]'
 step eco_mutants make eco-mutants
+step eco_bench_135 make bench-grade DESIGN_JSON=build/pagosa_acq_eco/design.json GRADE_BENCH=build/ci/grade_bench_eco
 
 # The top bench at the 135 MHz grade's period, which must also fail on damaged cases
 step bench_135 make bench-grade GRADE_BENCH=build/ci/grade_bench
