@@ -26,4 +26,4 @@ After the run, the stall bench was run by hand at the 135 MHz grade's 7.407 ns o
 
 CI (``.ci/run``, the README's test command) on a clean clone of b5effa6 with an empty HOME passed 17 of 17 steps in 16 minutes 13 seconds, the ECO configurations' lock, design and bench and the change's mutants among them.
 
-Not run here: release 3.1's own configurations (``make signoff-3.1``), whose database is the same as run r26's, and the own checks' selftests, which ran on run r28's identical database.
+After that, ``make signoff-3.1`` in the project's checkout at commit ad33a46 ran release 3.1's own configurations on its rebuilt database, which is run r26's, to show that they still work with the shared file split out for release 3.2. It took 25 minutes 30 seconds and gave ``SIGNOFF PASS pagosa_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and the same for ``pagosa_acq-135``, with the record check, and every own check of release 3.1's database passed. Not run here: the own checks' selftests, which ran on run r28's identical database.
