@@ -50,12 +50,14 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Each stage logs to logs/, shows the log's end if it fails and reports its run time.
+# Each stage logs to logs/ (or the folder given third), shows the log's end if it fails
+# and reports its run time.
 define run
 	@echo "== $(2)"
 	@start=$$(date +%s); \
-	  $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; false; }; \
-	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).seconds
+	  $(1) > $(or $(3),$(LOGS))/$(2).log 2>&1 || { tail -40 $(or $(3),$(LOGS))/$(2).log; \
+	  echo "$(2) failed, see $(or $(3),$(LOGS))/$(2).log"; false; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(LOGS))/$(2).seconds
 endef
 
 $(STAMPS)/synth: FORCE
@@ -149,15 +151,21 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := $(shell awk '/^set sram_masters/,/^}/' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*')
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(B) \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
-
-STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
+# $(call klayout_tech,folder) and $(call stream_from,folder): the technology file, whose LEF
+# paths count from the DEF's folder, and the GDS of that folder's 6_final.def
+klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+  --output $(1)/klayout.lyt --reference-dir $(1) \
+  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
+stream_from = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/6_final.def \
   -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
-  -rd out_file=$(B)/6_final.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
   -r $(FLOW_HOME)/util/def2stream.py
+
+$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(call klayout_tech,$(B))
+
+STREAM = $(call stream_from,$(B))
 
 $(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
 	$(call run,$(STREAM),6_4_gds)

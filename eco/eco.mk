@@ -27,12 +27,7 @@ define eco_digest
 endef
 
 # $(call eco_run,command,log): a stage's log goes to the ECO's own folder.
-define eco_run
-	@echo "== $(2)"
-	@start=$$(date +%s); \
-	  $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -40 $(ECO_LOGS)/$(2).log; echo "$(2) failed, see $(ECO_LOGS)/$(2).log"; false; }; \
-	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/$(2).seconds
-endef
+eco_run = $(call run,$(1),$(2),$(ECO_LOGS))
 
 # Patched copy and its design description
 ECO_COPIED = $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
@@ -85,17 +80,10 @@ eco-route: $(E)/6_final.def
 
 $(E)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	@mkdir -p $(E)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(E) \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
-
-ECO_STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(E)/6_final.def \
-  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
-  -rd out_file=$(E)/6_final.gds -rd tech_file=$(E)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-  -r $(FLOW_HOME)/util/def2stream.py
+	$(call klayout_tech,$(E))
 
 $(E)/6_final.gds: $(E)/6_final.def $(E)/klayout.lyt
-	$(call eco_run,$(ECO_STREAM),7_4_gds)
+	$(call eco_run,$(call stream_from,$(E)),7_4_gds)
 
 eco-finish: $(E)/6_final.gds
 
