@@ -101,7 +101,7 @@ From a clean clone of b5effa6, ``make release`` rebuilt release 3.1 to GDS, appl
 
 The masks that change, from the layer-by-layer comparison of release 3.1's and release 3.2's GDS files (``make eco-masks``, run r29), are Metal1, Via1, Metal2, Via2 and Metal3. Metal2 and Metal3 gain and lose wires, and Metal1 and Via1 change only at the new vias on the spares' and tapped cells' pins. The base layers, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged.
 
-The views to take again are the GDS, the netlist, the SPEF and the Liberty models, and the LEF and SDC are unchanged (``doc/integration.rst``). CI on a clean clone of b5effa6 passed 17 of 17 steps in 16 minutes. The commits after b5effa6 add records and documents and one CI step, the top bench's runs at 7.407 ns on the patched RTL, and change no build result.
+The views to take again are the GDS, the netlist, the SPEF and the Liberty models, and the LEF and SDC are unchanged (``doc/integration.rst``). CI on a clean clone of b5effa6 passed 17 of 17 steps in 16 minutes. The commits after b5effa6 add records and documents, one CI step (the top bench's runs at 7.407 ns on the patched RTL) and one stream rule and one stage-run rule shared by both databases in the Makefile, and change no build result: the ECO rebuilt with those rules gave run r29's DEF byte for byte.
 
 Release 3.1
 -----------
