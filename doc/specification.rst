@@ -378,6 +378,236 @@ Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_
 
 The locked testbench runs unchanged on the patched RTL and the ECO netlist, and its STATUS masks leave bit 4 out. The stall bench (``tb/report_stall_tb.sv`` in the patch) is an extra bench of both ECO configurations, which sign-off counts for coverage and mutants. The project runs it on the patched RTL and against 20 mutants of the change (``make eco-mutants``), and on the final and the reference netlists (own check ``stall_gate``). The own checks run on the ECO database at both grades, among them the scan shift through every chain with the used flop still in its chain and the four-state reset check with STATUS[4] known after reset.
 
+Release 4.0: area recovery and a new outline
+--------------------------------------------
+
+Release 4.0 keeps release 3.2's function, pin edges, layers, grades and budgets, and builds the block again from RTL on a smaller outline. The outline of release 1.2 was sized at RTL freeze on 568,330 µm² of cells. The Booth multipliers and the power changes have since made the netlist smaller, so release 3.2 starts at 54.4% (538,048 µm², run r26) in a die that is about 2.4% larger than the 56% rule gives. Release 4.0 recovers cell area in the starting netlist without changing the function, and then sizes the outline again by the same rule, a 1.5:1 rectangle at 56% starting utilization. Its goal is a die of at most 2,213,859 µm², 96% of the frozen die. STATUS[4] REPORT_STALL, which release 3.2 made from spares, is now ordinary RTL (``u_report.stall_q``), and the stall bench is one of the project's benches.
+
+Where the starting area is
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The starting netlist is the floorplan's: scan flops, ties and no buffers. ``scripts/area/area_by_unit.py`` splits it by unit and cell class. Registers, clock gates and ties count to the unit in their name, and other logic to the units of the registers, macros and ports that it drives. The table is release 3.1's floorplan (run r26), whose netlist release 3.2 keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - µm²
+     - Share
+   * - flops (sg13g2_dfrbpq_1 area)
+     - 4,444
+     - 217,706
+     - 40.5%
+   * - scan (the scan twin's extra area)
+     -
+     - 64,506
+     - 12.0%
+   * - clock gates
+     - 84
+     - 2,591
+     - 0.5%
+   * - ties
+     - 1,359
+     - 9,863
+     - 1.8%
+   * - xor and xnor (adders and multipliers)
+     - 5,197
+     - 75,435
+     - 14.0%
+   * - muxes
+     - 187
+     - 3,407
+     - 0.6%
+   * - other logic
+     - 16,605
+     - 147,663
+     - 27.4%
+   * - inverters
+     - 2,968
+     - 16,876
+     - 3.1%
+   * - total
+     - 30,844
+     - 538,048
+     -
+
+By unit, the fold (61,817 µm², its four 13-bit squares), the 32-sample ring delay (59,562), the three twiddle multiplies (48,204, 43,686 and 36,546) and the code multiply (40,964) are the largest. The four complex multiplies and the squares hold about 150,000 µm² of logic, and the ring delays and the two buffers of the sorter and the report unit about 135,000 µm² of flops. The flops and their scan are 52% of the area and serve the function one for one, so the recovery has to come from the ties and the logic.
+
+The ties are the one class that does not serve a function of its own. ``hilomap`` gives every constant pin its own tie cell, and 1,300 of the 1,359 hold the macros' test, mask and unused data pins. Only 39 hold logic pins.
+
+Steps, measured at synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every step was measured on the RTL of release 3.2 in a scratch copy of the flow, through placement at 7.407 ns on release 3.1's outline (run r31). Placement is judged by its worst setup slack and by the cell area that repair leaves. Without a clock tree the placed slack reads about 0.4 ns worse than after the tree (release 3.1: -0.405 ns placed, -0.016 ns after the tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start µm²
+     - Placed cells µm²
+     - Placed WNS ns
+     - Taken
+   * - release 3.2's RTL, flow of release 3.1
+     - 538,297 (from the synthesis report)
+     - 592,342
+     - -0.474
+     - baseline
+   * - macro pins share a tie, up to 8 pins of one value
+     - 530,059
+     - 583,077
+     - -0.416
+     - yes
+   * - and ABC without its upsizing pass
+     - 527,005
+     - 583,876
+     - -0.407
+     - yes
+   * - and ABC's ``&nf`` mapper in place of ``map``
+     - 515,585
+     - 588,898
+     - -0.407
+     - if power allows
+   * - ``map -a`` (area mode) in place of ``map``
+     - 523,942
+     - 598,367
+     - -0.452
+     - no
+   * - ``map -a`` without upsizing
+     - 521,711
+     - 600,730
+     - -0.855
+     - no
+   * - ``&nf -R 1000`` (area only), ties not shared
+     - 521,085
+     - 599,381
+     - -0.749
+     - no
+   * - ``amap``
+     - 502,649
+     - 593,031
+     - -1.480
+     - no
+
+Sharing the ties is the main gain. Each macro's constant pins are sorted along its edge, and each run of up to ``macro_tie_loads`` (8, the kit's fanout limit) pins of one value takes one tie. That leaves about 160 ties for the macros. The tie net then runs along the pin edge, at most about 20 µm, and into the halo as one wire where each tie had its own. The placer puts each tie at the middle of its pins, so the flow no longer runs ``repair_tie_fanout``, which would give every pin its own tie again.
+
+ABC's upsizing sized cells for its own load model, and placement repair sizes them again with placement's wires. Without it the starting netlist is 3,054 µm² smaller and the placed netlist the same.
+
+``&nf`` maps for delay and then recovers area on the paths with slack, where ``map`` keeps more inverters. It takes 11,420 µm² more off the start. Placement gives back about 5,000 µm² as buffers on the nets whose fanout the mapper raised, so the placed netlist is 5,022 µm² larger than with ``map``, and still 3,444 µm² smaller than release 3.2's. The worst placed slack is the same. Of the three steps, this one moves area from the start into repair, so the routed utilization rises by about 0.2 points for it. The area-only mappers (``map -a``, ``&nf -R 1000``, ``amap``) take more off the start, but placement repair gives back more than they save and the placed slack is 0.4 to 1.1 ns worse, so none is taken.
+
+Two RTL changes were weighed and not made. An explicit folded squarer in the fold saved 380 µm² of 9,800 for one square in a synthesis of its own, about 1,500 µm² for the four, too little to justify a new proof. The three-product form of each complex multiply would save about one multiplier each (about 5,000 µm² for the code multiply after its pre-adders), but it adds an adder ahead of the multiply or a new stage, and the multiply stages hold by only +0.31 ns at 7.407 ns (run r28). No RTL changes beyond REPORT_STALL.
+
+With the first two steps the starting netlist is 527,005 µm², 11,292 µm² (2.1%) less than release 3.2's, and with the mapper 515,585 µm² (4.2% less).
+
+Where the routed area comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1's routed block holds 672,569 µm² of cells without fill (run r26), 134,521 µm² more than its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added by
+     - µm²
+   * - buffers from placement's timing-driven repair (4,768 ``place*`` cells), port buffers and setup repair
+     - 60,338
+   * - the clock tree, its load cells included
+     - 45,465
+   * - hold delay cells
+     - 17,358
+   * - spare cells
+     - 8,484
+   * - sizing and the rest
+     - 2,876
+
+Shared ties take about 8,000 µm² off the routed block as well. The mapper's extra buffers put about 5,000 µm² back. The tree, the hold cells and the spares follow the registers and the clock plan, which release 4.0 keeps.
+
+The new outline
+~~~~~~~~~~~~~~~
+
+The floorplan sizes the outline by the rule of release 1.2: core area (cells + 702,762 µm² of macros) / 0.56 at 1.5:1, the height rounded up to whole rows and the width to sites, with the core 4.8 µm and 3.78 µm inside the die. On 515,585 µm² that gives a core of 1,810.56 × 1,205.82 µm and a die of 1,820.16 × 1,213.38 µm (2,208,546 µm², aspect 1.5001, 55.8% at the start). The outline is fixed at release 4.0's first full pass (``frozen_core``) and never grows after. The rounding makes the die move in steps of one row, about 6,900 µm², so the die goal needs at most 519,774 µm² at the start. Release 3.2's netlist (538,048 µm²) would give 2,249,762 µm², and release 3.2's netlist with shared ties only, 2,235,785 µm².
+
+The macros keep their rows and their order. The west column and the south row start at the south-west corner as before, so ``u_ibuf``, ``u_dl128``, ``u_dl64`` and ``u_code0`` keep their places, the north row moves down by 26.46 µm with the core's top edge, and ``u_plane`` moves west by 39.84 µm with its east edge. The losses fall where the issue expects them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (placeable, outside the halos)
+     - Release 3.1, µm
+     - Cells, density (run r26)
+     - Release 4.0, µm
+     - Density if every cell stays
+   * - north-east corridor, east of ``u_code1`` and north of ``u_plane``
+     - 211.6 × 518.7
+     - 62,762 µm², 57.2%
+     - 171.8 × 492.2
+     - 74.2%
+   * - strip east of ``u_dl64``, south of ``u_plane``
+     - 105.0 × 217.0
+     - 294 µm², 1.3%
+     - 65.1 × 217.0
+     - 2.1%
+   * - rows between ``u_ibuf`` and ``u_code0``
+     - 259.8 × 98.5
+     - 2,899 µm², 11.3%
+     - 259.8 × 72.0
+     - 15.5%
+   * - main field between the macro rows
+     - 1,431.9 × 795.5
+     - 606,113 µm², 53.2%
+     - 1,392.0 × 769.1
+     - 56.6% (about 56% with release 4.0's smaller netlist)
+
+The strip and the rows were nearly empty and can take the loss. The north-east corridor cannot: it holds 530 registers (216 of ``u_report``, 127 of ``u_sorter``, 92 of ``u_regs``, 60 of the code banks' host path and 32 of ``u_stream``), the report unit's end of the ``m_axis_tready`` path and the 108 AXI4-Lite pins, and loses 20% of its area. It opens to the main field along its south-west side, so we let the placer share the loss with the main field, which is 3 points below it. The check is the placed density of the corridor and the congestion map beside ``u_code1`` and ``u_plane`` at global route. Should the corridor exceed 65% at placement, ``plane_lift`` goes from 120 to 100 µm, which gives it 3,400 µm² back from the corridor between ``u_dl64`` and ``u_plane`` (40.3% dense in run r26).
+
+The pin windows follow the macros. The AXI4-Lite window on the north edge runs from ``u_code1``'s east side to the core's, 181.8 µm for 108 pins (a pitch of 1.68 µm, 3.5 Metal2 tracks, against 2.05 µm in release 3.2). The report window on the east edge runs from ``u_plane``'s top to the north row, 282.4 µm for 67 pins (4.2 µm, against 4.6 µm), and the stream window on the west edge from ``u_ibuf``'s top to ``u_code0``, 122.0 µm for 35 pins (3.5 µm, against 4.2 µm). The clock and reset pins between ``u_dl128`` and ``u_dl64`` and the scan pins at the south-west corner keep their windows.
+
+Spare cells
+~~~~~~~~~~~
+
+The grid has as many tiles as the old pitch gives on the new core, 9 × 6, now 201.2 × 201.0 µm. A tile's farthest point lies 201.1 µm from its centre, inside the 210 µm reach, before a group moves off its centre. The south-east tile's centre falls in ``u_dl64``'s halo, and its group moves to the strip east of ``u_dl64``, 65 µm wide and nearly empty, about 55 µm from the centre, as it does in release 3.1. The anchor group stays at ``m_axis_tready``. The group of the kit's four ties now takes up to eight inputs a tie, the fanout limit. With seven, a group that carries both a ``clk`` and an ``s_axil_aclk`` flop has 29 inputs for 28 tie loads, and a trial placement (run r31) stopped there. The spare-reach check holds every register within 210 µm of a group and every register on ``clk`` within 300 µm of a spare flop on the routed block.
+
+What follows the outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage finds the outline by query and places by rule, so only the frozen size is a number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or file
+     - How it follows
+   * - floorplan (``flow/floorplan.tcl``)
+     - sizes the core from the area when ``frozen_core`` is empty, then takes ``frozen_core`` (set after the first full pass)
+   * - macros, halos, channel mouths
+     - rows from the core's corners and edges
+   * - pin windows
+     - from the macro boxes and the core's edges
+   * - scan pin pocket
+     - from ``u_ibuf`` and ``u_dl128``
+   * - clock-tree zones (``flow/cts.tcl``)
+     - from the west and east macro columns' halos
+   * - spare grid (``flow/spares.tcl``)
+     - tile counts from the core and ``spare_pitch``
+   * - power grid (``flow/pdn.tcl``)
+     - straps from the core's edge at a fixed pitch
+   * - feed points (``signoff/pagosa_acq.sources.toml``)
+     - generated from the routed database's straps by ``make sources``, committed after the candidate run
+   * - floorplan check (``flow/check_floorplan.tcl``)
+     - holds ``frozen_core``, the aspect, macro edges and pin sides, and fails on a pin group moved to the wrong edge
+   * - frozen LEF (``frozen/pagosa_acq-4.0.lef``)
+     - written by the candidate run, compared by ``view-lef-frozen`` from then on
+
+Starting utilization is counted without the spare cells, as the sizing rule counts the netlist before any cell that placement adds. The floorplan check's band is 54.0% to 56.1% without spares, as before, and at most 56.6% with them, since release 4.0's outline is sized at 56% and the spares add about 0.4 points.
+
+Port paths, power, hold and run time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report pins stay on the east edge beside ``u_plane`` and the report unit, and the window moves by at most 26 µm, so the ``m_axis_tready`` path, +0.346 ns at 7.407 ns in release 3.2, should keep its margin to within the 0.1 ns that one placement differs from the next. The stream window narrows to 122 µm and stays beside ``u_ibuf``, whose write data register the ``s_axis_*`` inputs feed. Both are read from the first full pass before anything else.
+
+Placed power on the workload at 120 MHz, with ideal clocks and placement's wires (``make power-placed`` on the placed database, run r31), is 39.75 mW with shared ties and no upsizing and 40.18 mW with ``&nf`` as well, 0.43 mW more, almost all of it in the logic of the multiplies (``u_fft.u_tw3`` +0.23 mW, ``u_code_mult`` +0.11 mW). The power goals hold by only 0.42 mW at 120 MHz and 0.48 mW at 135 MHz in release 3.2, so the mapper step is taken only if it keeps the power within them. Both netlists are taken through the clock tree on their own new outlines, and their power with the tree is compared with release 3.1's at the same stage, before the first full pass. Without the mapper the die is 1,825.92 × 1,217.16 µm (2,222,437 µm², 0.39% over the goal), one row above it, and the goal then stays open with that figure and its cause. Hold at the fast corner is repaired as before, with a 0.1 ns margin at the tree. CI runs the flow only through global placement, which the smaller netlist does not slow, and the release run took 60 minutes for release 3.2.
+
 Power grid
 ----------
 
