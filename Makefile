@@ -24,7 +24,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/environment.tcl
 
 .PHONY: stream
 .PHONY: clock-tree-report correlation release all synth floorplan pdn gplace scan place cts route finish eco sources views picture \
-  check-floorplan check-floorplan-bad ci signoff signoff-3.1 clean FORCE
+  check-floorplan check-floorplan-bad ci signoff clean FORCE
 
 all: place
 
@@ -50,14 +50,12 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Each stage logs to logs/ (or the folder given third), shows the log's end if it fails
-# and reports its run time.
+# Each stage logs to logs/, shows the log's end if it fails and reports its run time.
 define run
 	@echo "== $(2)"
 	@start=$$(date +%s); \
-	  $(1) > $(or $(3),$(LOGS))/$(2).log 2>&1 || { tail -40 $(or $(3),$(LOGS))/$(2).log; \
-	  echo "$(2) failed, see $(or $(3),$(LOGS))/$(2).log"; false; }; \
-	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(LOGS))/$(2).seconds
+	  $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; false; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).seconds
 endef
 
 $(STAMPS)/synth: FORCE
@@ -151,21 +149,15 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := $(shell awk '/^set sram_masters/,/^}/' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*')
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# $(call klayout_tech,folder) and $(call stream_from,folder): the technology file, whose LEF
-# paths count from the DEF's folder, and the GDS of that folder's 6_final.def
-klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-  --output $(1)/klayout.lyt --reference-dir $(1) \
-  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
-stream_from = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/6_final.def \
-  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
-  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-  -r $(FLOW_HOME)/util/def2stream.py
-
 $(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
-	$(call klayout_tech,$(B))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(B) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-STREAM = $(call stream_from,$(B))
+STREAM = klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
+  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" -rd seal_file= \
+  -rd out_file=$(B)/6_final.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -r $(FLOW_HOME)/util/def2stream.py
 
 $(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
 	$(call run,$(STREAM),6_4_gds)
@@ -180,9 +172,6 @@ sources: signoff/$(DESIGN).sources.toml
 signoff/$(DESIGN).sources.toml: $(B)/6_final.odb flow/power_sources.tcl
 	DATABASE=$< SOURCES=$@ $(OPENROAD) flow/power_sources.tcl
 
-# Hand-off views of release 3.2, written from the ECO database
-VIEWS_DB ?= build/$(DESIGN)_eco
-VIEWS_PARASITICS ?= build/signoff/$(DESIGN)-eco/parasitics
 include flow/views.mk
 
 # Clock tree figures of the placed tree and of the routed block, again
@@ -202,8 +191,8 @@ correlation: $(B)/6_final.odb
 	  cat $(B)/reports/correlation_$$method.txt; \
 	done
 
-# Layout picture for the README, of the release's database, release 3.2's ECO database
-PICTURE_DB ?= build/$(DESIGN)_eco/6_final.odb
+# Layout picture for the README, of the release's database
+PICTURE_DB ?= $(B)/6_final.odb
 picture: runs/layout.png
 runs/layout.png: $(PICTURE_DB) flow/picture.tcl
 	DATABASE=$< DRAWING=$(dir $<)layout.mvg $(OPENROAD) flow/picture.tcl
@@ -214,31 +203,34 @@ PLACED_DB ?= $(firstword $(wildcard $(B)/4_place.odb) $(B)/4_2_scan.odb)
 check-floorplan:
 	DATABASE=$(PLACED_DB) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a database with one macro turned.
-TURN_MACRO = read_db $(PLACED_DB); \
-  foreach inst [[ord::get_db_block] getInsts] { \
-    if {[[$$inst getMaster] isBlock] && [string match *u_code1* [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient R180; $$inst setPlacementStatus FIRM } \
-  }; \
-  write_db $(B)/bad/turned.odb
+# The check must fail on a placed copy with u_code1 turned, on the macro, and on one with
+# the report stream pins on the west edge, on the pins.
+BAD_FLOORPLANS := turn_macro:macro:u_code1 report_pins_west:pins
 check-floorplan-bad: $(PLACED_DB)
-	@mkdir -p $(B)/bad
-	@echo '$(TURN_MACRO)' > $(B)/bad/turn_macro.tcl
-	@$(OPENROAD) $(B)/bad/turn_macro.tcl > $(LOGS)/turn_macro.log 2>&1
-	@if DATABASE=$(B)/bad/turned.odb START_DATABASE=$(B)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl \
-	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a database with u_code1 turned"; false; \
-	else \
-	  grep FAIL $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed on u_code1 turned, as it must"; \
-	fi
+	@mkdir -p $(B)/bad $(LOGS)
+	@status=0; \
+	for case in $(BAD_FLOORPLANS); do \
+	  damage=$${case%%:*}; item=$${case#*:}; log=$(LOGS)/check_floorplan_$$damage.log; \
+	  CHECK_ODB=$(PLACED_DB) CHECK_DAMAGED=$(B)/bad/$$damage.odb $(OPENROAD) tests/cases/checks/$$damage.tcl \
+	    > $(LOGS)/$$damage.log 2>&1 || { tail -5 $(LOGS)/$$damage.log; echo "$$damage: no damaged copy"; status=1; continue; }; \
+	  if DATABASE=$(B)/bad/$$damage.odb START_DATABASE=$(B)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passed the copy of $$damage"; status=1; \
+	  elif grep "^FAIL $$item:" $$log | cut -c 1-300; then \
+	    echo "check_floorplan failed $$item on the copy of $$damage, as it must"; \
+	  else \
+	    grep "^FAIL" $$log | cut -c 1-300; echo "check_floorplan failed the copy of $$damage, but not on $$item"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
-# Continuous integration: the flow to global placement, with its checks
 # Continuous integration: model, bench, coverage and mutants, the flow through
 # global placement and its checks
 ci:
 	scripts/ci.sh
 
-# Sign-off of release 3.1: every stage to GDS once, then the signoff command with each speed
-# grade's configuration on that database, and the project's own checks at both grades
+# Sign-off: every stage to GDS once, then the signoff command with each speed grade's
+# configuration, and the project's own checks at both grades. The feed points are the
+# committed ones, which make sources writes from a candidate database.
 GRADE_NAMES := $(DESIGN) $(DESIGN)-135
 GRADE_PERIODS := 8.333 7.407
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
@@ -249,7 +241,7 @@ SIGNOFF_OUT_135 ?= build/signoff/$(DESIGN)-135
 SIGNOFF_CORES ?= 7
 # The own checks run whatever the command's verdicts, and any failure fails the target.
 SIGNOFF_FLAGS ?=
-signoff-3.1: $(B)/6_final.gds
+signoff: $(B)/6_final.gds
 	@echo "== signoff run, $(GRADE_NAMES) side by side, logs in $(LOGS)"
 	status=0; \
 	trap 'kill $$run_120 $$run_135 2> /dev/null; exit 130' INT TERM; \
@@ -263,14 +255,12 @@ signoff-3.1: $(B)/6_final.gds
 	$(MAKE) --no-print-directory own-checks CHECKS_SIGNOFF=$(SIGNOFF_OUT) CHECKS_SIGNOFF_135=$(SIGNOFF_OUT_135) || status=1; \
 	exit $$status
 
-# Sign-off of release 3.2: release 3.1 rebuilt to GDS, the ECO on its routed database, and
-# both grades' ECO configurations with the own checks on the ECO database
-signoff: eco-signoff
+# Runs of the stall bench, from the extra bench that both grades' configurations include
+STALL_RUNS := signoff/$(DESIGN).common.toml
 
 include flow/signoff_checks.mk
 include flow/spares.mk
 include flow/unit.mk
-include eco/eco.mk
 
 # Release: sign-off at both grades, then the hand-off views and their checks
 release:

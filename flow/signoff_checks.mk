@@ -11,20 +11,19 @@ CHECKS_NETLIST := $(CHECKS)/$(DESIGN).final.v
 CHECKS_MODES ?= func shift
 CHECKS_CHAINS ?= 12
 CHECKS_TIMEOUT ?= 3600
-CHECKS_SPARE_REGISTERS ?=
-CHECKS_RTL ?= rtl
 
 # Speed grades
 # Stage slack and current density depend on the grade's period and on its sign-off run's
-# currents, and the latency at the port is a deliverable of each grade, so these three are
-# made again for the 135 MHz grade, in a folder of their own. The clock tree, scan shift
-# and the reset run give the same results at both grades and run once. The reset run keeps
-# its bench's 8.333 ns clock, which changes nothing, since its only cell delay is the 50 ps
-# that the flops' models are given.
+# currents, and the latency at the port is a deliverable of each grade, so these are made
+# again for the 135 MHz grade, in a folder of their own. So is the stall bench, whose
+# s_axil_aclk offsets are fixed in picoseconds. The clock tree, scan shift and the reset
+# run give the same results at both grades and run once. The reset run keeps its bench's
+# 8.333 ns clock, which changes nothing, since its only cell delay is the 50 ps that the
+# flops' models are given.
 CHECKS_PERIOD_NS ?= $(word 1,$(GRADE_PERIODS))
 CHECKS_135 ?= build/checks-135
 CHECKS_SIGNOFF_135 ?= build/signoff/$(word 2,$(GRADE_NAMES))
-GRADE_CHECKS := stage-slack current-density gate-latency
+GRADE_CHECKS := stage-slack current-density gate-latency stall-gate
 
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -38,10 +37,9 @@ CHECKS_OPENROAD := timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threa
 CHECKS_ENV = CHECK_OUT=$(1) CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF_DIR=$(CHECKS_SIGNOFF)/parasitics \
   CHECK_SIGNOFF_REPORT=$(CHECKS_SIGNOFF)/report.json CLK_PERIOD_NS=$(CHECKS_PERIOD_NS) \
   CHECK_CONSTRAINTS=$(CHECKS_CONSTRAINTS) CHECK_MODES="$(CHECKS_MODES)" CHECK_TIMEOUT=$(CHECKS_TIMEOUT) \
-  CHECK_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECK_REASONS=scripts/checks/fanout_reasons.tsv \
-  CHECK_SPARE_REGISTERS=$(CHECKS_SPARE_REGISTERS)
+  CHECK_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECK_REASONS=scripts/checks/fanout_reasons.tsv
 
-OWN_CHECKS := stage-slack clock-report clock-slew current-density scan-shift reset-xcheck gate-latency
+OWN_CHECKS := stage-slack clock-report clock-slew current-density scan-shift reset-xcheck gate-latency stall-gate
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -102,6 +100,12 @@ gate-latency: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v
 	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) --period-ns $(CHECKS_PERIOD_NS) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(CHECKS) --timeout $(CHECKS_TIMEOUT))
 
+# The stall bench, with the runs of the configurations' extra bench
+STALL_GATE = python3 scripts/checks/stall_gate.py --config $(STALL_RUNS) --period-ns $(CHECKS_PERIOD_NS) \
+  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --timeout $(CHECKS_TIMEOUT)
+stall-gate: $(CHECKS_NETLIST) $(CHECKS)/models/sg13g2_liberty.v
+	$(call own_check,stall_gate,$(CHECKS),$(STALL_GATE) --netlist $(CHECKS_NETLIST) --out $(CHECKS))
+
 # Final netlist and cell models
 $(CHECKS_NETLIST): $(CHECKS_ODB)
 	@mkdir -p $(CHECKS)
@@ -148,6 +152,12 @@ $(SELFTEST)/no_tvalid.v: $(CHECKS_NETLIST)
 	sed -e 's/\.\([A-Z]*\)(m_axis_tvalid)/.\1(damaged_tvalid)/' -e 's/^ *assign m_axis_tvalid = .*;//' \
 	  -e 's/^endmodule/ assign m_axis_tvalid = 1'"'"'b0;\nendmodule/' $< > $@
 
+# The stall flop with its D tied low, so that STATUS[4] never sets
+$(SELFTEST)/no_stall.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	sed '/u_report\.stall_q\$$_/,/);/s/\.D([^)]*)/.D(1'"'"'b0)/' $< > $@
+	@[ $$(diff $< $@ | grep -c '^>') -eq 1 ]
+
 # A check passes the selftest when it runs and finds misses. Failing to run is not enough.
 own-checks-selftest:
 	@wrong=""; \
@@ -160,7 +170,7 @@ own-checks-selftest:
 	echo "every own check failed on its bad input"
 
 .PHONY: selftest-stage-slack selftest-clock-report selftest-clock-slew selftest-current-density \
-  selftest-scan-shift selftest-reset-xcheck selftest-gate-latency
+  selftest-scan-shift selftest-reset-xcheck selftest-gate-latency selftest-stall-gate
 
 # Besides its bad constraints and reasons, it is timed at the 135 MHz period against the
 # 120 MHz sign-off run.
@@ -195,13 +205,16 @@ selftest-gate-latency: $(SELFTEST)/no_tvalid.v $(CHECKS)/models/sg13g2_liberty.v
 	  --bench $(GATE_BENCH) $(GATE_PLUSARGS:%=--plusarg %) --period-ns $(CHECKS_PERIOD_NS) \
 	  --models $(VERILATOR_MODELS) --library $(KIT_SRAM_MODELS) --out $(SELFTEST) --timeout $(CHECKS_TIMEOUT))
 
+selftest-stall-gate: $(SELFTEST)/no_stall.v $(CHECKS)/models/sg13g2_liberty.v
+	$(call own_check,stall_gate,$(SELFTEST),$(STALL_GATE) --netlist $(SELFTEST)/no_stall.v --out $(SELFTEST))
+
 # Multiplier product registers against the RTL, for the compare points that the sign-off
 # command's RTL check leaves undecided
 OWN_CHECKS += multiplier-cones
 CHECKS_POINTS ?= $(CHECKS_SIGNOFF)/rtl/points.txt
 DAMAGED_PRODUCT ?= u_fft.u_tw3.product_rr_s1[12]
 MULTIPLIER_CONES = python3 scripts/checks/multiplier_cones.py --top $(DESIGN) --liberty $(KIT_TYPICAL_LIB) \
-  --rtl $(CHECKS_RTL) --points $(CHECKS_POINTS) --jobs 4 --timeout $(CHECKS_TIMEOUT)
+  --rtl rtl --points $(CHECKS_POINTS) --jobs 4 --timeout $(CHECKS_TIMEOUT)
 .PHONY: multiplier-cones selftest-multiplier-cones
 
 multiplier-cones: $(CHECKS_NETLIST)

@@ -151,3 +151,34 @@ bench-grade-selftest: $(GRADE_BENCH)/obj/bench
 	else \
 	  grep '^FAIL' $(GRADE_BENCH)/selftest.log | head -3; echo "bench-grade-selftest: the bench failed on damaged cases, as it must"; \
 	fi
+
+# The stall bench on the RTL at both grades' periods, and against hand-written mutants of
+# REPORT_STALL at the first
+STALL_MUTANTS ?= build/stall_mutants
+STALL_MUTANT_JOBS ?= 3
+STALL_MUTANT_SCRIPT = python3 scripts/checks/stall_mutants.py --config $(STALL_RUNS) \
+  --models scripts/checks/clock_gate_models.v,$(SRAM_MODELS) --library $(KIT_SRAM_MODELS) \
+  $(GRADE_PERIODS:%=--period-ns %) --jobs $(STALL_MUTANT_JOBS)
+
+.PHONY: stall-mutants stall-mutants-selftest
+
+stall-mutants:
+	$(STALL_MUTANT_SCRIPT) . --work $(STALL_MUTANTS)
+
+# The script must fail on a copy of the RTL whose STATUS[4] always reads 0.
+stall-mutants-selftest:
+	@rm -rf $(STALL_MUTANTS)/selftest
+	@mkdir -p $(STALL_MUTANTS)/selftest
+	@cp --parents design.json $(RTL_FILES) $(STALL_MUTANTS)/selftest/
+	sed -i 's/3'"'"'d0, status_stall, status_report/3'"'"'d0, 1'"'"'b0, status_report/' \
+	  $(STALL_MUTANTS)/selftest/rtl/acq_axil_regs.sv
+	@! cmp -s rtl/acq_axil_regs.sv $(STALL_MUTANTS)/selftest/rtl/acq_axil_regs.sv \
+	  || { echo "stall-mutants-selftest: the STATUS[4] read was not found in rtl/acq_axil_regs.sv"; false; }
+	@if $(STALL_MUTANT_SCRIPT) $(STALL_MUTANTS)/selftest --work $(STALL_MUTANTS)/selftest/work --only no_reset \
+	    > $(STALL_MUTANTS)/selftest/run.log 2>&1; then \
+	  tail -3 $(STALL_MUTANTS)/selftest/run.log; echo "stall-mutants-selftest: the script passed that copy"; false; \
+	elif grep '^original at .* FAIL' $(STALL_MUTANTS)/selftest/run.log | cut -c 1-200; then \
+	  echo "stall-mutants-selftest: the unmutated copy failed the stall bench, as it must"; \
+	else \
+	  tail -3 $(STALL_MUTANTS)/selftest/run.log; echo "stall-mutants-selftest: the script stopped before any run"; false; \
+	fi

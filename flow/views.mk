@@ -1,12 +1,13 @@
 # Hand-off views of the signed-off block, and their checks
 # The views are read from the signed-off database and the sign-off run's parasitics, and
 # nothing here depends on a flow stage, so that make never rebuilds the database for them.
-# The LEF must equal release 1.2's, which the chip's floorplan holds (frozen/).
+# The LEF must equal the frozen abstract of release 4.0, which the chip's floorplan holds
+# (frozen/). A missing frozen abstract fails view-lef-frozen.
 
 VIEWS ?= build/views
 VIEWS_DB ?= $(B)
 VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-VIEWS_FROZEN_LEF ?= frozen/$(DESIGN)-1.2.lef
+VIEWS_FROZEN_LEF ?= frozen/$(DESIGN)-4.0.lef
 VIEWS_TIMEOUT ?= 1800
 VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
 VIEWS_SELFTEST := $(VIEWS)/selftest

@@ -401,6 +401,22 @@ def run_engine(beats, code_words, arith=None, multiply=code_multiply):
     return reports
 
 
+def report_stall(edges):
+    """STATUS[4] after each clk edge, from (tvalid, tready, core reset) at that edge.
+
+    An edge that sees a beat offered and not taken sets the bit, and only the core reset
+    clears it, so the register reset leaves it alone."""
+    bit = 0
+    trace = []
+    for tvalid, tready, core_reset in edges:
+        if core_reset:
+            bit = 0
+        elif tvalid and not tready:
+            bit = 1
+        trace.append(bit)
+    return trace
+
+
 # Self-test
 
 def check(results, name, passed, detail):
@@ -510,6 +526,12 @@ def selftest(sine_sign=-1):
     # The input conjugation turns -2,048 into 2,047, so lag 0 comes back one LSB short.
     check(results, "inverse of -2,048 saturates", dc == (WORD_MIN, -WORD_MAX) and np.all(re[1:] == 0),
           f"lag 0 = {dc}")
+
+    # Beats taken at once, an idle edge with tready low, a one-edge stall, later beats,
+    # the core reset, and a stall at the first edge after it
+    edges = [(1, 1, 0), (0, 0, 0), (1, 0, 0), (1, 1, 0), (0, 1, 0), (0, 0, 1), (1, 1, 0), (1, 0, 0)]
+    trace = report_stall(edges)
+    check(results, "REPORT_STALL", trace == [0, 0, 1, 1, 1, 0, 0, 1], f"bit after each edge {trace}")
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

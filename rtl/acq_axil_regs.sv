@@ -37,6 +37,7 @@ module acq_axil_regs #(
   input  logic        status_busy,
   input  logic [1:0]  status_user,
   input  logic        status_report,
+  input  logic        status_stall,
   input  logic [15:0] short_count,
   input  logic [15:0] long_count,
   input  logic [15:0] user_count,
@@ -93,7 +94,7 @@ module acq_axil_regs #(
     unique case (address_q)
       11'd0:   register_value = IdValue;
       11'd1:   register_value = {31'd0, ctrl_enable_q};
-      11'd2:   register_value = {16'd0, 8'(PEAK_DEPTH), 4'd0, status_report, status_user, status_busy};
+      11'd2:   register_value = {16'd0, 8'(PEAK_DEPTH), 3'd0, status_stall, status_report, status_user, status_busy};
       11'd3:   register_value = {16'd0, short_count};
       11'd4:   register_value = {16'd0, long_count};
       11'd5:   register_value = {16'd0, user_count};

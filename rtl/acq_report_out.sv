@@ -6,7 +6,8 @@
 // ahead into a flop, because it clears or loads every list and buffer bit.
 // The batch field is bits 7:2 of the user count, which equals the number of
 // the user being reported, since a report is copied only after the previous
-// one has been counted.
+// one has been counted. The stall flag records any cycle that ends with a
+// beat offered and not accepted, and only the core reset clears it.
 module acq_report_out #(
   parameter int PEAK_DEPTH = acq_pkg::PEAK_DEPTH
 ) (
@@ -27,6 +28,7 @@ module acq_report_out #(
 
   output logic                     report_sent,
   output logic                     report_pending,
+  output logic                     report_stall,
   output logic [15:0]              user_count
 );
 
@@ -47,6 +49,7 @@ module acq_report_out #(
   logic [63:0]              tdata_q;
   logic                     tvalid_q;
   logic                     tlast_q;
+  logic                     stall_q;
   logic                     accept;
   logic                     accept_last;
   logic [36:0]              next_entry;
@@ -155,11 +158,21 @@ module acq_report_out #(
     end
   end
 
+  // Stall flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end else if (tvalid_q && !m_axis_tready) begin
+      stall_q <= 1'b1;
+    end
+  end
+
   assign m_axis_tdata   = tdata_q;
   assign m_axis_tvalid  = tvalid_q;
   assign m_axis_tlast   = tlast_q;
   assign report_sent    = sent_q;
   assign report_pending = done_q | tvalid_q;
+  assign report_stall   = stall_q;
   assign user_count     = user_count_q;
 
 endmodule

@@ -320,6 +320,7 @@ module pagosa_acq (
 
   // Report stream
   logic        report_pending;
+  logic        report_stall;
   logic [15:0] user_count;
 
   acq_report_out #(
@@ -339,6 +340,7 @@ module pagosa_acq (
     .m_axis_tready  (m_axis_tready),
     .report_sent    (report_sent),
     .report_pending (report_pending),
+    .report_stall   (report_stall),
     .user_count     (user_count)
   );
 
@@ -378,6 +380,7 @@ module pagosa_acq (
     .status_busy    (status_busy),
     .status_user    (status_user),
     .status_report  (report_pending),
+    .status_stall   (report_stall),
     .short_count    (short_count),
     .long_count     (long_count),
     .user_count     (user_count),

@@ -26,15 +26,11 @@ step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null 
 # Function: bench on the RTL, coverage and mutants
 step function signoff run signoff/pagosa_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Release 3.2: the patched copy, both grades' ECO configurations through the bench with
-# the stall bench as an extra one, and the stall bench against the change's mutants
-step eco_source make eco-source
-step eco_model python3 build/pagosa_acq_eco/src/model/acq_model.py --selftest
-step eco_function bash -c 'signoff run signoff/pagosa_acq-eco.toml --only lock,design,bench --out build/ci/eco-function & first=$!; \
-  signoff run signoff/pagosa_acq-135-eco.toml --only lock,design,bench --out build/ci/eco-function-135; second=$?; \
-  wait $first && [ $second -eq 0 ]'
-step eco_mutants make eco-mutants
-step eco_bench_135 make bench-grade DESIGN_JSON=build/pagosa_acq_eco/design.json GRADE_BENCH=build/ci/grade_bench_eco
+# Lock and design of the 135 MHz grade, whose bench runs at the 120 MHz grade's period
+step function_135 signoff run signoff/pagosa_acq-135.toml --only lock,design --out build/ci/function-135
+
+# The stall bench on the RTL at both grades' periods and against the mutants of REPORT_STALL
+step stall_mutants make stall-mutants STALL_MUTANTS=build/ci/stall_mutants
 
 # The top bench at the 135 MHz grade's period, which must also fail on damaged cases
 step bench_135 make bench-grade GRADE_BENCH=build/ci/grade_bench

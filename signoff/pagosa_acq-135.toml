@@ -1,7 +1,7 @@
 # Sign-off of the 135 MHz grade: the same database, files and SDC as pagosa_acq, with the
 # core period set to 7.407 ns in the SDC and the workload run at that period
 include = ["signoff/pagosa_acq-135.limits.toml", "signoff/pagosa_acq.sources.toml", "signoff/pagosa_acq.block.toml",
-  "signoff/pagosa_acq.common.toml"]
+  "signoff/pagosa_acq.common.toml", "signoff/pagosa_acq.outline.toml"]
 
 [[mode]]
 name = "func"

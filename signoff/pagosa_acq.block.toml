@@ -1,5 +1,4 @@
-# The block as every configuration judges it: macros, inserted ports, crossings and
-# allowed items. Included by release 3.1's configurations and by the ECO's of release 3.2.
+# The block as both grades judge it: macros, inserted ports, crossings and allowed items
 patience = 4
 
 # clk and its divide-by-two, timed together with the phase window in the SDC

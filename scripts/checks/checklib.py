@@ -1,7 +1,8 @@
-"""Report tables, logged tool runs and the failure report shared by the Python checks."""
+"""Report tables, logged tool and bench runs and the failure report shared by the Python checks."""
 
 import subprocess
 import sys
+import tomllib
 
 
 def table(header, rows):
@@ -24,6 +25,36 @@ def run_logged(commands, log_path, timeout, judged=False):
             if run.returncode and not (judged and command is commands[-1]):
                 sys.exit(f"{command[0]} failed, see {log_path}")
     return open(log_path, errors="replace").read()
+
+
+def bench_build(top, build, files, libraries):
+    """Verilator build of a bench, from RTL or a netlist. Cells come from Liberty with no delay,
+    as in sign-off's gate simulation, and FUNCTIONAL selects the kit's SRAM models without
+    timing checks."""
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-j", "4", "--top-module", top,
+               "--Mdir", build, "-o", "bench", *files]
+    for folder in libraries:
+        command += ["-y", folder]
+    return command
+
+
+def bench_result(output):
+    """Whether a bench run passed, its failure lines and its own lines. Verilator closes a
+    run with lines of its own, which start with a dash."""
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    failures = [line for line in lines if line.startswith("BENCH FAIL") or line.startswith("%Error")]
+    passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not failures
+    return passed, failures, lines
+
+
+def extra_bench_runs(config, top):
+    """Plusargs of each run of a sign-off configuration's extra bench."""
+    with open(config, "rb") as handle:
+        benches = [item for item in tomllib.load(handle).get("extra_bench", []) if item["top"] == top]
+    if len(benches) != 1 or not benches[0].get("plusargs"):
+        sys.exit(f"{config} has no single extra bench {top} with runs")
+    return benches[0]["plusargs"]
 
 
 def finish(name, folder, lines, misses, verdict=None):

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from checklib import finish, main_of, run_logged, table
+from checklib import bench_build, bench_result, finish, main_of, run_logged, table
 
 
 def main():
@@ -24,27 +24,18 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"missing file {path}")
 
-    # Cells come from Liberty with no delay, as in sign-off's gate simulation. FUNCTIONAL
-    # selects the kit's SRAM models without timing checks.
     build = f"{options.out}/gate_latency.obj"
-    compile_command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                       "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-j", "4", "--top-module", "pagosa_acq_tb",
-                       "--Mdir", build, "-o", "gate_latency", f"-I{os.path.dirname(options.bench)}",
-                       options.bench, options.netlist, *options.models.split(",")]
-    for folder in options.library:
-        compile_command += ["-y", folder]
+    compile_command = bench_build("pagosa_acq_tb", build, [f"-I{os.path.dirname(options.bench)}", options.bench,
+                                                           options.netlist, *options.models.split(",")], options.library)
 
     # A random start, so that the run relies on the resets as the silicon will.
-    run_command = [f"{build}/gate_latency", "+verilator+rand+reset+2", "+verilator+seed+1",
+    run_command = [f"{build}/bench", "+verilator+rand+reset+2", "+verilator+seed+1",
                    "+test=workload", *options.plusarg, f"+period_ns={options.period_ns}"]
     run_logged([compile_command], f"{options.out}/gate_latency.build.log", options.timeout)
     log_path = f"{options.out}/gate_latency.log"
     output = run_logged([run_command], log_path, options.timeout, judged=True)
 
-    # Verilator closes the run with lines of its own, which start with a dash.
-    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
-    failures = [line for line in lines if line.startswith("BENCH FAIL") or line.startswith("%Error")]
-    passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not failures
+    passed, failures, lines = bench_result(output)
     figures = re.findall(r"^FIGURE (\S+) (\S+)$", output, re.M)
 
     rows = [(name, value) for name, value in figures]

@@ -30,15 +30,9 @@ set centres [group_centres $spares]
 if {![dict size $centres]} {
   error "no spare cell groups in $odb"
 }
-# A used spare still counts for its group's reach, since a metal-only fix moves no cell
-# and the group's other spares stay free. Used spares are listed by name.
-set used_rows {}
 foreach spare $spares {
-  lassign $spare group kind inst
+  lassign $spare group kind
   dict lappend kinds $group $kind
-  if {[spare_state $group $kind $inst] eq "used"} {
-    lappend used_rows [list [$inst getName] [location {*}[centre $inst]]]
-  }
 }
 set flop_centres [dict create]
 set aclk_groups 0
@@ -174,7 +168,6 @@ dict for {clock count} $register_clocks {
 }
 say "Registers: $register_count ([join $clock_counts {, }])"
 say "Channel points: $point_count, beside [llength $macros] macros"
-say "Used spares: [llength $used_rows] of [llength $spares]"
 say
 say "Farthest from a group"
 say
@@ -184,12 +177,6 @@ if {$worst_flop ne ""} {
   say "Farthest from a flop on clk"
   say
   table {Object Location Group Distance} [list [lindex $worst_flop 1]]
-}
-if {[llength $used_rows]} {
-  say
-  say "Used spares"
-  say
-  table {Spare Location} $used_rows
 }
 if {[llength $miss_rows]} {
   say

@@ -21,25 +21,10 @@ if {!$found} {
 }
 set signoff_period [format %.3f $signoff_period]
 
-# Spare flops that a metal-only fix made into registers count in the stage of the RTL
-# register that each one implements, listed as "spare register" lines.
-set spare_registers [dict create]
-if {[info exists ::env(CHECK_SPARE_REGISTERS)] && $::env(CHECK_SPARE_REGISTERS) ne ""} {
-  set handle [open $::env(CHECK_SPARE_REGISTERS)]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    dict set spare_registers [lindex $line 0] [lindex $line 1]
-  }
-  close $handle
-}
-
 # Stage of a register: its instance path, and the _sN suffix of its name if it has one.
 # Synthesis appends the bit and the flop type to the name (re_s1[3]$_DFF_PN0_).
 proc stage_of {cell_name} {
   regsub {\$_.*$} [string map {\\ {}} $cell_name] {} name
-  if {[dict exists $::spare_registers $name]} {
-    set name [dict get $::spare_registers $name]
-  }
   regsub {(\[[0-9]+\])+$} $name {} name
   set dot [string last . $name]
   set path [expr {$dot < 0 ? "(top)" : [string range $name 0 [expr {$dot - 1}]]}]

@@ -1,9 +1,13 @@
-# Abstract LEF of the ECO against the LEF of the release that it started from
+# Abstract LEF against the frozen one that the chip's floorplan holds
 source scripts/views/common.tcl
 
 open_report view_lef_frozen
 set lef_file [required CHECK_LEF]
 set frozen_file [required CHECK_FROZEN_LEF]
+if {![file isfile $frozen_file]} {
+  puts "no frozen LEF $frozen_file, so the check cannot run"
+  exit 1
+}
 set misses 0
 
 # Line by line, white space aside

@@ -31,6 +31,7 @@ module acq_report_out_tb;
   logic                   m_axis_tready = 1'b0;
   logic                   report_sent;
   logic                   report_pending;
+  logic                   report_stall;
   logic [15:0]            user_count;
 
   always #4.1665 clk = ~clk;
@@ -50,6 +51,7 @@ module acq_report_out_tb;
     .m_axis_tready  (m_axis_tready),
     .report_sent    (report_sent),
     .report_pending (report_pending),
+    .report_stall   (report_stall),
     .user_count     (user_count)
   );
 

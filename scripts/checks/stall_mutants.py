@@ -10,7 +10,8 @@ import shutil
 import subprocess
 import sys
 import time
-import tomllib
+
+from checklib import bench_build, bench_result, extra_bench_runs
 
 REPORT = "rtl/acq_report_out.sv"
 REGISTERS = "rtl/acq_axil_regs.sv"
@@ -60,10 +61,20 @@ MUTANTS = {
 }
 
 
+def design_files(folder):
+    with open(os.path.join(folder, "design.json")) as handle:
+        return json.load(handle)["files"]
+
+
+# The design description and its RTL, with the mutant's edits
 def apply_mutant(source, folder, edits):
     if os.path.exists(folder):
         shutil.rmtree(folder)
-    shutil.copytree(source, folder)
+    os.makedirs(folder)
+    for path in ["design.json", *design_files(source)]:
+        target = os.path.join(folder, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy(os.path.join(source, path), target)
     for path, pattern, replacement in edits:
         full_path = os.path.join(folder, path)
         with open(full_path) as handle:
@@ -75,23 +86,16 @@ def apply_mutant(source, folder, edits):
             handle.write(text)
 
 
-def build(folder, objects, log_path, bench, clock_gate_models):
+def build(folder, objects, log_path, bench, models, libraries):
     # A build folder left from an earlier run could hold an older mutant's model.
     if os.path.exists(objects):
         shutil.rmtree(objects)
-    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-    with open(os.path.join(folder, "design.json")) as handle:
-        files = [os.path.join(folder, name) for name in json.load(handle)["files"]]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-j", "4", "--top-module", "report_stall_tb",
-               "--Mdir", objects, "-o", "bench", bench, *files, clock_gate_models,
-               os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-               os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"), "-y", sram]
+    files = [os.path.join(folder, name) for name in design_files(folder)]
+    command = bench_build("report_stall_tb", objects, [bench, *files, *models], libraries)
     with open(log_path, "w") as log:
         return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode == 0
 
 
-# A run passes when its last line is BENCH PASS and no line starts with BENCH FAIL.
 def run_bench(binary, runs, period_ns, timeout, log_path, stop_on_failure):
     failed = []
     with open(log_path, "w") as log:
@@ -104,10 +108,7 @@ def run_bench(binary, runs, period_ns, timeout, log_path, stop_on_failure):
             except subprocess.TimeoutExpired:
                 output = "timeout\n"
             log.write(output)
-            lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
-            passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not any(
-                line.startswith("BENCH FAIL") for line in lines)
-            if not passed:
+            if not bench_result(output)[0]:
                 failed.append(plusargs)
                 if stop_on_failure:
                     break
@@ -116,36 +117,40 @@ def run_bench(binary, runs, period_ns, timeout, log_path, stop_on_failure):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("source", help="RTL folder with design.json and rtl/")
-    parser.add_argument("--bench", required=True)
+    parser.add_argument("source", help="folder with design.json and the RTL that it names")
+    parser.add_argument("--bench", default="tb/report_stall_tb.sv")
     parser.add_argument("--config", required=True, help="sign-off configuration whose extra bench gives the runs")
-    parser.add_argument("--clock-gate-models", default="scripts/checks/clock_gate_models.v")
+    parser.add_argument("--models", required=True, help="clock gate and SRAM models, comma-separated")
+    parser.add_argument("--library", action="append", default=[], help="folders of macro models")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--period-ns", default="8.333")
+    parser.add_argument("--period-ns", action="append", default=[],
+                        help="clk periods of the unmutated design's runs; the mutants run at the first")
     parser.add_argument("--timeout", type=int, default=60)
     parser.add_argument("--only", action="append", default=[], help="mutant names to run")
     parser.add_argument("--jobs", type=int, default=3, help="mutants built and run at once")
     options = parser.parse_args()
 
-    with open(options.config, "rb") as handle:
-        benches = [item for item in tomllib.load(handle).get("extra_bench", []) if item["top"] == "report_stall_tb"]
-    if len(benches) != 1:
-        sys.exit(f"{options.config} has {len(benches)} extra benches report_stall_tb")
-    runs = benches[0]["plusargs"]
+    runs = extra_bench_runs(options.config, "report_stall_tb")
     os.makedirs(options.work, exist_ok=True)
     source = os.path.abspath(options.source)
     bench = os.path.abspath(options.bench)
-    clock_gate_models = os.path.abspath(options.clock_gate_models)
+    models = [os.path.abspath(path) for path in options.models.split(",")]
+    libraries = [os.path.abspath(path) for path in options.library]
 
-    # the design as given must pass every run
-    start = time.time()
+    # the design as given must pass every run at every period
+    periods = options.period_ns or ["8.333"]
     objects = os.path.join(options.work, "original.obj")
-    if not build(source, objects, os.path.join(options.work, "original.build.log"), bench, clock_gate_models):
+    if not build(source, objects, os.path.join(options.work, "original.build.log"), bench, models, libraries):
         sys.exit("the unmutated design does not build")
-    failed = run_bench(os.path.join(objects, "bench"), runs, options.period_ns, options.timeout,
-                       os.path.join(options.work, "original.log"), stop_on_failure=False)
-    print(f"{'original':24} {'PASS' if not failed else 'FAIL ' + ', '.join(failed)} ({time.time() - start:.0f} s)")
-    if failed:
+    original_failed = False
+    for period in periods:
+        start = time.time()
+        failed = run_bench(os.path.join(objects, "bench"), runs, period, options.timeout,
+                           os.path.join(options.work, f"original_{period}.log"), stop_on_failure=False)
+        verdict = "PASS" if not failed else "FAIL " + ", ".join(failed)
+        print(f"{'original at ' + period + ' ns':24} {verdict} ({time.time() - start:.0f} s)", flush=True)
+        original_failed |= bool(failed)
+    if original_failed:
         sys.exit(1)
 
     # every substitution is checked before any build
@@ -157,9 +162,9 @@ def main():
         start = time.time()
         folder = os.path.join(options.work, name)
         objects = folder + ".obj"
-        if not build(folder, objects, folder + ".build.log", bench, clock_gate_models):
+        if not build(folder, objects, folder + ".build.log", bench, models, libraries):
             return name, None, time.time() - start
-        failed = run_bench(os.path.join(objects, "bench"), runs, options.period_ns, options.timeout,
+        failed = run_bench(os.path.join(objects, "bench"), runs, periods[0], options.timeout,
                            folder + ".log", stop_on_failure=True)
         return name, failed, time.time() - start
 
