@@ -50,7 +50,8 @@ check outline {
   set inside [expr {$core_x1 >= $die_x1 && $core_y1 >= $die_y1 && $core_x2 <= $die_x2 && $core_y2 <= $die_y2}]
   set detail "die [format %.2f [expr {$die_x2 - $die_x1}]] x [format %.2f [expr {$die_y2 - $die_y1}]] um, aspect [format %.3f $aspect], core [format %.2f $core_width] x [format %.2f $core_height] um"
   if {[llength $frozen_core]} {
-    result outline [expr {$inside && [near $core_width [lindex $frozen_core 0]] && [near $core_height [lindex $frozen_core 1]]}] \
+    result outline [expr {$inside && [near $core_width [lindex $frozen_core 0]] && [near $core_height [lindex $frozen_core 1]]
+      && abs($aspect / $core_aspect - 1) <= 0.01}] \
       "$detail, frozen at $frozen_core"
   } else {
     result outline [expr {$inside && abs($aspect - $core_aspect) < 0.01}] "$detail, target $core_aspect"
@@ -58,9 +59,9 @@ check outline {
 }
 
 # Starting utilization: cells and macros of the floorplan checkpoint, which holds the
-# scanned netlist with ties and before repair, over the core of this database, without
-# and with the spare cells that the placed database adds. Both stay in the sizing band,
-# which the frozen core no longer sets but still holds.
+# scanned netlist with ties and before repair, over the core of this database. Without
+# the spare cells that placement adds it lies in the sizing band, and the spares may add
+# up to half a point on top.
 check utilization {
   set start_file [expr {[info exists ::env(START_DATABASE)] ? $::env(START_DATABASE) : "[file dirname $database]/2_floorplan.odb"}]
   set start [odb::dbDatabase_create]
@@ -84,9 +85,11 @@ check utilization {
   set with [expr {($area + $spare_area) / $core_area}]
   set low [expr {$core_utilization - 0.02}]
   set high [expr {$core_utilization + 0.001}]
-  result utilization [expr {$without >= $low && $with <= $high}] \
+  set high_spares [expr {$high + 0.005}]
+  result utilization [expr {$without >= $low && $without <= $high && $with <= $high_spares}] \
     "[format %.2f [expr {100 * $without}]]% at the floorplan, [format %.2f [expr {100 * $with}]]% with $spares spare cells\
- ([format %.0f $spare_area] um2), band [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]]%"
+ ([format %.0f $spare_area] um2), band [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]]%,\
+ [format %.1f [expr {100 * $high_spares}]]% with the spares"
 }
 
 # Macros: one instance for each plan entry, on its edge, in its orientation, on the grid
@@ -140,7 +143,8 @@ check keepouts {
       lassign [dict get $macro_box $second] bx1 by1 bx2 by2
       set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
       set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
-      if {max($gap_x, $gap_y) < $macro_channel - 0.01} {
+      set channel [expr {[lindex [dict get $macro_plan $first] 1] eq "north" && [lindex [dict get $macro_plan $second] 1] eq "north" ? $north_channel : $macro_channel}]
+      if {max($gap_x, $gap_y) < $channel - 0.01} {
         lappend close "$first-$second"
       }
       if {($gap_x > 0 && $gap_x <= 2 * $macro_halo && $gap_y < 0) || ($gap_y > 0 && $gap_y <= 2 * $macro_halo && $gap_x < 0)} {
@@ -148,7 +152,7 @@ check keepouts {
       }
     }
   }
-  result channels [expr {![llength $close]}] "macro pairs closer than $macro_channel um: [llength $close] $close"
+  result channels [expr {![llength $close]}] "macro pairs closer than $macro_channel um ($north_channel um in the north row): [llength $close] $close"
 
   set intruders 0
   set cells 0

@@ -40,8 +40,54 @@ foreach port [get_ports $scan_pins] {
 }
 puts "4_3_place: [llength [$group getInsts]] scan port buffers in the pocket"
 
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+# Macro pin ties
+# A tie that the floorplan shares among macro pins goes just outside the halo, level
+# with the middle of its pins. Global placement leaves some of them hundreds of microns
+# away, and repair_tie_fanout would give every pin its own tie again.
+set halo [dbu $macro_halo]
+set placed_ties 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists [concat $tie_high $tie_low] $master_name]} continue
+  set output [dict get [concat $tie_high $tie_low] $master_name]
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} continue
+  set macro ""
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set macro ""
+      break
+    }
+    set macro [$iterm getInst]
+    set pin [$iterm getBBox]
+    incr sum_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    incr sum_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    incr loads
+  }
+  if {$macro eq ""} continue
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  set box [$macro getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+    west { set x [expr {[$box xMin] - $halo - [dbu 2]}] }
+    east { set x [expr {[$box xMax] + $halo + [dbu 2]}] }
+    south { set y [expr {[$box yMin] - $halo - [dbu 2]}] }
+    north { set y [expr {[$box yMax] + $halo + [dbu 2]}] }
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr placed_ties
+}
+puts "4_3_place: $placed_ties macro pin ties beside their pins"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -26,6 +26,47 @@ foreach inst [$block getInsts] {
   $test_enable connect $scan_enable
 }
 
+# Macro pin ties
+# hilomap gives every constant pin its own tie cell, 1,300 of them on the macros' test,
+# mask and unused data pins. Pins of one value share a tie with their neighbours along
+# the macro's edge instead, up to macro_tie_loads pins within macro_tie_span.
+set shared_ties 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach {tie_master tie_pin} [concat $tie_high $tie_low] {
+    set pins {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $macro && [[[$other getInst] getMaster] getName] eq $tie_master} {
+          set shape [[$iterm getMTerm] getBBox]
+          lappend pins [list [$shape xMin] [$shape yMin] $iterm [$other getInst]]
+        }
+      }
+    }
+    set kept_net ""
+    foreach pin [lsort -integer -index 1 [lsort -integer -index 0 $pins]] {
+      lassign $pin x y iterm tie
+      if {$kept_net ne "" && $loads < $macro_tie_loads
+          && abs($x - $first_x) + abs($y - $first_y) <= [dbu $macro_tie_span]} {
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $kept_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        incr loads
+        incr shared_ties
+        continue
+      }
+      set kept_net [[$tie findITerm $tie_pin] getNet]
+      set loads 1
+      lassign [list $x $y] first_x first_y
+    }
+  }
+}
+puts "macro pin ties removed by sharing: $shared_ties"
+
 # Outline
 set cell_area 0.0
 set macro_area 0.0
@@ -103,7 +144,7 @@ dict for {name plan} $macro_plan {
     west { set x 0.0; set y $start; dict set next west [expr {$y + $height + $macro_channel}] }
     east { set x [expr {$core_width - $width}]; set y $start; dict set next east [expr {$y + $height + $macro_channel}] }
     south { set x $start; set y 0.0; dict set next south [expr {$x + $width + $macro_channel}] }
-    north { set x $start; set y [expr {$core_height - $height}]; dict set next north [expr {$x + $width + $macro_channel}] }
+    north { set x $start; set y [expr {$core_height - $height}]; dict set next north [expr {$x + $width + $north_channel}] }
   }
   if {$x < 0 || $y < 0 || $x + $width > $core_width || $y + $height > $core_height} {
     error "macro $name does not fit the core at ($x, $y)"

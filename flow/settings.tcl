@@ -40,6 +40,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
+# ABC maps and sizes down but does not size up, because placement repair sizes every
+# cell again with placement's wires. Its upsizing added 3,000 um2 to the start and
+# nothing to the placed netlist (run r31).
+set abc_script flow/abc.script
 
 # Floorplan: outline
 # The outline is sized on the scanned netlist with ties, before any repair, and is
@@ -47,7 +51,7 @@ set abc_load_ff 6.0
 # between core and die is on the cells' grid in both directions.
 set core_utilization 0.56
 set core_aspect 1.5
-set frozen_core {1850.40 1232.28}
+set frozen_core {}
 set core_margin {4.8 3.78}
 set site CoreSite
 
@@ -65,6 +69,13 @@ set macro_plan {
 }
 set macro_halo 40.0
 set macro_channel 40.0
+# No signal crosses the north row, so its channels are only as wide as the halos need
+# to overlap. The 40 um that they give back widen the north-east corridor.
+set north_channel 20.0
+# Constant macro pins share a tie cell, up to the kit's fanout limit of pins of one
+# value within macro_tie_span along the edge.
+set macro_tie_loads 8
+set macro_tie_span 40.0
 # u_plane sits three channels above the south row, which leaves the fold logic a
 # wide corridor round the south-east corner.
 set plane_lift 120.0

@@ -56,13 +56,13 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $stdcell_lib(slow) {*}$dont_use \
+abc -script $abc_script -liberty $stdcell_lib(slow) {*}$dont_use \
   -constr $constraints -D [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : $clock_period_ps}]
 
 splitnets
 opt_clean -purge
 
-# Ties, one cell for each constant pin
+# Ties, one cell for each constant pin, which the floorplan shares among macro pins
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
