@@ -59,7 +59,7 @@ define run
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call digest,$(RTL_FILES) flow/synth.tcl flow/abc.script,Floorplan)
+	$(call digest,$(RTL_FILES) flow/synth.tcl,Floorplan)
 
 $(B)/1_synth.v: $(STAMPS)/synth
 	$(call run,$(YOSYS) -q -c flow/synth.tcl,1_synth)

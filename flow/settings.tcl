@@ -40,10 +40,6 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
-# ABC maps and sizes down but does not size up, because placement repair sizes every
-# cell again with placement's wires. Its upsizing added 3,000 um2 to the start and
-# nothing to the placed netlist (run r31).
-set abc_script flow/abc.script
 
 # Floorplan: outline
 # The outline is sized on the scanned netlist with ties, before any repair, and is
@@ -51,7 +47,7 @@ set abc_script flow/abc.script
 # between core and die is on the cells' grid in both directions.
 set core_utilization 0.56
 set core_aspect 1.5
-set frozen_core {}
+set frozen_core {1821.60 1213.38}
 set core_margin {4.8 3.78}
 set site CoreSite
 

@@ -56,7 +56,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-abc -script $abc_script -liberty $stdcell_lib(slow) {*}$dont_use \
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $stdcell_lib(slow) {*}$dont_use \
   -constr $constraints -D [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : $clock_period_ps}]
 
 splitnets
