@@ -130,7 +130,6 @@ set spare_group {
   nor2_0  sg13g2_nor2_1
   nor2_1  sg13g2_nor2_1
   inv_0   sg13g2_inv_1
-  inv_1   sg13g2_inv_1
   and2    sg13g2_and2_1
   or2     sg13g2_or2_1
   xor2    sg13g2_xor2_1
