@@ -259,6 +259,7 @@ signoff: $(B)/6_final.gds
 STALL_RUNS := signoff/$(DESIGN).common.toml
 
 include flow/signoff_checks.mk
+include flow/glitch_power.mk
 include flow/spares.mk
 include flow/unit.mk
 

@@ -21,7 +21,7 @@ step() {
 
 # Model and generated cases
 step model python3 model/acq_model.py --selftest
-step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r -x checks -x README.rst tests/cases build/ci/cases'
+step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r -x checks -x glitch -x README.rst tests/cases build/ci/cases'
 
 # Function: bench on the RTL, coverage and mutants
 step function signoff run signoff/pagosa_acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
