@@ -273,14 +273,14 @@ The tester changes ``scan_en`` and ``test_mode`` only while both clocks are stop
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle at 56% starting utilization. Starting utilization counts the scanned netlist after tie insertion and before any repair, plus the macros, over the core. The frozen netlist has 568,330 µm² of standard cells after scan replacement and 702,762 µm² of macros, so the core needs 1,271,092 / 0.56 = 2,269,807 µm², which is 1,845 × 1,230 µm at 1.5:1. Rounded to the rows and sites and with the core 4.8 µm and 3.78 µm inside the die, the die is 1,860.00 × 1,239.84 µm and the core 1,850.40 × 1,232.28 µm, at 55.7%. The outline is fixed from RTL freeze on and never grows. Release 2.0 keeps it, and its netlist, with the clock gates and ring read logic of the power changes, fills 56.7% of the same core at the start.
+The outline is a 1.5:1 rectangle at 56% starting utilization. Starting utilization counts the scanned netlist after tie insertion and before any repair, plus the macros, over the core. At RTL freeze the netlist had 568,330 µm² of standard cells after scan replacement and 702,762 µm² of macros, which gave a die of 1,860.00 × 1,239.84 µm, and releases 1.0 to 3.2 kept it. Release 4.0 sized it again by the same rule on its own netlist of 530,233 µm² (section Release 4.0), so the die is now 1,831.20 × 1,220.94 µm and the core 1,821.60 × 1,213.38 µm, at 55.8%. The outline is fixed from release 4.0's first full pass on and never grows.
 
-The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the west edge (R90, pins east) beside the stream pins. The two delay lines ``u_dl128`` and ``u_dl64`` lie along the south edge (MX, pins north) under FFT stages 1 and 2, with the clock and reset pins between them. ``u_code0``, ``u_sbuf`` and ``u_code1`` lie along the north edge (R0, pins south), where the code multiply reads them, and ``u_plane`` stands on the east edge (R270, pins west) beside the fold, the sorter and the report pins. The AXI4-Lite pins are on the north edge beside ``u_code1``, and the scan and test pins at the south-west corner. Every macro keeps a 40 µm halo, and soft blockages close the channel mouths between macros, since the placer otherwise packs logic there and global routing overflows. The logic region between the macro rows is about 1,450 × 810 µm. The floorplan script places every macro and pin by query and by rule from the outline, so a changed outline moves them.
+The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the west edge (R90, pins east) beside the stream pins. The two delay lines ``u_dl128`` and ``u_dl64`` lie along the south edge (MX, pins north) under FFT stages 1 and 2, with the clock and reset pins between them. ``u_code0``, ``u_sbuf`` and ``u_code1`` lie along the north edge (R0, pins south), where the code multiply reads them, and ``u_plane`` stands on the east edge (R270, pins west) beside the fold, the sorter and the report pins. The AXI4-Lite pins are on the north edge beside ``u_code1``, and the scan and test pins at the south-west corner. Every macro keeps a 40 µm halo, and soft blockages close the channel mouths between macros, since the placer otherwise packs logic there and global routing overflows. The north row's channels are 20 µm, since no signal crosses that row. The logic region between the macro rows is about 1,400 × 780 µm. The floorplan script places every macro and pin by query and by rule from the outline, so a changed outline moves them.
 
 Spare cells
 -----------
 
-The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a 9 × 6 grid over the core (tiles of 205.6 × 205.4 µm), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,075 standard cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
+The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a grid over the core, 9 × 6 tiles of about 205.6 × 205.4 µm (202.4 × 202.2 µm on release 4.0's core), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 110 µm (100 µm up to release 3.2), and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,075 standard cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
 
 Every kind comes from the cells that the design already uses.
 
@@ -327,7 +327,7 @@ Every register lies within 210 µm of a group's centre, measured as the sum of t
 
 The reach check judges the groups as placed, used cells included, because a metal-only fix moves no cell and a group's other spares stay free. It lists the used spares by name, and the inventory marks every spare as used or free, so a later fix takes its cells from the free ones.
 
-Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps a load free under the kit's fanout limit of 8. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
+Each input is held by one of the group's four tie cells, with at most seven inputs on a tie, so that each tie net stays inside the group and keeps a load free under the kit's fanout limit of 8. Only a group with flops on both clocks, which has 29 inputs, puts an eighth on a tie where it must. Outputs are left open. Gates and ties are dont_touch, so that repair neither resizes nor reuses them.
 
 The spare flops are built for a fix that must keep full scan, a balanced clock and the core reset while changing only metal.
 
@@ -338,50 +338,10 @@ The spare flops are built for a fix that must keep full scan, a balanced clock a
 
 Spares are created after global placement. Gates and ties are placed FIRM, and the legalizer moves the logic out of their way. Flops stay movable, because repair may size one up (a flop on the ``s_axil_aclk`` scan chain became sg13g2_sdfrbpq_2 in run r23). Their instances are named ``spare_g``\ *NN*\ ``_``\ *kind* (``spare_g07_nand2_1``, ``spare_g41_dff_aclk``), and their tie nets ``spare_g``\ *NN*\ ``_tielo_0_net`` and so on. A spare is free while every input sits on its group's tie nets and no output has a load.
 
-Release 3.2: REPORT_STALL from spares
--------------------------------------
-
-Release 3.2 adds STATUS[4] REPORT_STALL (see the interface specification, section Registers) as a metal-only change of release 3.1. Every cell of release 3.1 keeps its master, place and orientation, fill and taps included. Only spare cells change their connections, and only the nets that they join are routed again.
-
-The bit is a flop on ``clk`` that takes its own output ORed with ``m_axis_tvalid`` high and ``m_axis_tready`` low, and the read word ORs it into bit 4 when the held address is STATUS. Both halves reuse nets that release 3.1 already has.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 36 40
-
-   * - Spare
-     - Connection
-     - Reason
-   * - ``spare_g00_and2``
-     - A on the ``u_report.tvalid_q`` output, B on the output of the handshake nand2 (``tvalid_q`` and the ``m_axis_tready`` input buffer), X to the or2
-     - the nand2 already gives NOT(tvalid AND tready), so tvalid AND NOT tready takes one gate, 14 to 29 µm from both nets
-   * - ``spare_g00_or2``
-     - A from the and2, B from the flop's Q, X to the flop's D
-     - holds the bit set
-   * - ``spare_g00_dff``
-     - D from the or2, Q also to the read term. Clock leaf, core reset, scan enable and chain position stay as release 3.1 has them.
-     - the only flop on ``clk`` within reach of the handshake
-   * - ``spare_g41_a21oi``
-     - A1 from the flop's Q, A2 on the buffered decode of address 2 (the net that already selects STATUS[3] in the read mux), B1 on the bit-4 register-value nand2 (release 3.1's read value of bit 4), Y to the inverter
-     - bit 4 of STATUS reads 0 in release 3.1, so an OR with the gated flop gives the new value for every address
-   * - ``spare_g41_inv_1``
-     - A from the a21oi, Y to the first of the three hold delay cells that lead to ``u_regs.rdata_q[4]``, which the nand2 drove before
-     - the new term enters ahead of those delay cells, so hold at the read register keeps their margin
-
-The group at ``m_axis_tready`` (g00) holds the set logic, because a long tap on the handshake nets would cost the block's tightest input path. The north-east group beside ``u_regs`` (g41) holds the read term, and the flop's Q runs about 200 µm to it. A delay cell of either group was kept for hold at the flop's D or at the read register, and neither was needed: at the fast corner those paths hold by +0.152 and +0.213 ns (run r28).
-
-The change makes four new nets (the and2 to the or2, the or2 to D, the a21oi to the inverter and the inverter to the delay cell), adds pins to four nets (the ``tvalid_q`` output, the handshake nand2 output, the flop's Q and the address decode), moves one pin on the register-value net, and takes loads off five tie nets of the two groups. Those 14 nets are the only ones that are routed again, counted before the first run and bounded at 20 in the sign-off goals. The spares and the nets that lose a pin are dont_touch in release 3.1, so the stage clears that flag on them before it moves a pin, and sets it again on the used gates.
-
-The router moves any regular wire that stands in its way, so the touched nets are routed in a scratch session read from a DEF in which every other net is a special net drawn exactly as its wires. Special nets are neither routed nor ripped up. A touched net whose wire reaches above Metal3 (the ``tvalid_q`` output and the address decode, both with Metal4) keeps its wire, held in the scratch DEF under a name of its own, and only a branch from its old pin nearest to the new ones is routed. On that pin the held copy gives up the old Via1 and its Metal1 but keeps the via's Metal2, so the new via cannot come closer than the cut spacing. A branch that lands exactly on the old via repeats it, and the repeat is left out, since two cuts in one place are a short to the checker. Every other touched net is routed whole. Routing uses Metal2 and Metal3 only, and the wires come back into release 3.1's database with the wire encoder, so every other object of the database stays as it was. The masks that change are therefore Metal1 to Metal3, Via1 and Via2. Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 stay as release 3.1 has them, and ``[frozen]`` ``layers`` names those six.
-
-Sign-off of release 3.2 runs the configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco``, which include the locked limits of each grade. Their ``[frozen]`` table starts from release 3.1's rebuilt routed database and keeps base_layers, placement, clock_tree, ports, pins, pin_order and outline, with no exception. Their goals bound cells added, removed, resized and moved at 0 and nets rerouted at 20. The ``rtl`` check compares the layout with the patched RTL, in which the bit is ``u_report.stall_q``. The ``equiv`` check compares it with release 3.1's synthesized netlist with the same five cells added by ``eco/netlist.py``, which finds the same points there by function (``m_axis_tvalid``, the handshake nand2 ``_24588_``, the decode ``_27561_`` and the value ``_27605_`` into ``_64776_``) and names the flop ``spare_g00_dff``, as in the layout. Every other register and cone then compares as in release 3.1, and the Booth products need no new proof. The ``rtl`` check pairs ``spare_g00_dff`` with ``u_report.stall_q`` by function, as it does any renamed register, and run r28 lists ``u_report.stall_q`` neither as undecided nor as found only in the RTL.
-
-The locked testbench runs unchanged on the patched RTL and the ECO netlist, and its STATUS masks leave bit 4 out. The stall bench (``tb/report_stall_tb.sv`` in the patch) is an extra bench of both ECO configurations, which sign-off counts for coverage and mutants. The project runs it on the patched RTL and against 20 mutants of the change (``make eco-mutants``), and on the final and the reference netlists (own check ``stall_gate``). The own checks run on the ECO database at both grades, among them the scan shift through every chain with the used flop still in its chain and the four-state reset check with STATUS[4] known after reset.
-
 Release 4.0: area recovery and a new outline
 --------------------------------------------
 
-Release 4.0 keeps release 3.2's function, pin edges, layers, grades and budgets, and builds the block again from RTL on a smaller outline. The outline of release 1.2 was sized at RTL freeze on 568,330 µm² of cells. The Booth multipliers and the power changes have since made the netlist smaller, so release 3.2 starts at 54.4% (538,048 µm², run r26) in a die that is about 2.4% larger than the 56% rule gives. Release 4.0 recovers cell area in the starting netlist without changing the function, and then sizes the outline again by the same rule, a 1.5:1 rectangle at 56% starting utilization. Its goal is a die of at most 2,213,859 µm², 96% of the frozen die. STATUS[4] REPORT_STALL, which release 3.2 made from spares, is now ordinary RTL (``u_report.stall_q``), and the stall bench is one of the project's benches.
+Release 4.0 keeps release 3.2's function, pin edges, layers, grades and budgets, and builds the block again from RTL on a smaller outline. The outline of release 1.2 was sized at RTL freeze on 568,330 µm² of cells. The Booth multipliers and the power changes have since made the netlist smaller, so release 3.2 starts at 54.4% (538,048 µm², run r26) in a die that is about 2.4% larger than the 56% rule gives. Release 4.0 recovers cell area in the starting netlist without changing the function, and then sizes the outline again by the same rule, a 1.5:1 rectangle at 56% starting utilization. Its goal was a die of at most 2,213,859 µm², 96% of the frozen die, and it reaches 2,235,785 µm² (97.0%). STATUS[4] REPORT_STALL, which release 3.2 made from spares, is now ordinary RTL (``u_report.stall_q``), and the stall bench is one of the project's benches.
 
 Where the starting area is
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,69 +396,52 @@ By unit, the fold (61,817 µm², its four 13-bit squares), the 32-sample ring de
 
 The ties are the one class that does not serve a function of its own. ``hilomap`` gives every constant pin its own tie cell, and 1,300 of the 1,359 hold the macros' test, mask and unused data pins. Only 39 hold logic pins.
 
-Steps, measured at synthesis and placement
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Steps, and what each one cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every step was measured on the RTL of release 3.2 in a scratch copy of the flow, through placement at 7.407 ns on release 3.1's outline (run r31). Placement is judged by its worst setup slack and by the cell area that repair leaves. Without a clock tree the placed slack reads about 0.4 ns worse than after the tree (release 3.1: -0.405 ns placed, -0.016 ns after the tree).
+Each step was first tried on release 3.2's RTL in a scratch copy of the flow, through placement at 7.407 ns on release 3.1's outline (run r31), and the steps that placement accepted were then taken through the whole flow on their own new outlines (runs r32 and r33).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Start µm²
-     - Placed cells µm²
-     - Placed WNS ns
+     - Placed µm², WNS ns (r31)
+     - Routed (r32, r33)
      - Taken
    * - release 3.2's RTL, flow of release 3.1
-     - 538,297 (from the synthesis report)
-     - 592,342
-     - -0.474
+     - 538,297
+     - 592,342, −0.474
+     -
      - baseline
-   * - macro pins share a tie, up to 8 pins of one value
+   * - macro pins share a tie
      - 530,059
-     - 583,077
-     - -0.416
+     - 583,077, −0.416
+     - in both runs
      - yes
-   * - and ABC without its upsizing pass
+   * - and ABC without ``upsize``
      - 527,005
-     - 583,876
-     - -0.407
-     - yes
-   * - and ABC's ``&nf`` mapper in place of ``map``
+     - 583,876, −0.407
+     - r32: −0.094 ns at 7.407 ns, 48.26 and 54.29 mW
+     - no
+   * - and ``&nf`` in place of ``map``
      - 515,585
-     - 588,898
-     - -0.407
-     - if power allows
-   * - ``map -a`` (area mode) in place of ``map``
-     - 523,942
-     - 598,367
-     - -0.452
+     - 588,898, −0.407
+     - r33: −0.317 ns before the ECO, which stopped
      - no
-   * - ``map -a`` without upsizing
-     - 521,711
-     - 600,730
-     - -0.855
-     - no
-   * - ``&nf -R 1000`` (area only), ties not shared
-     - 521,085
-     - 599,381
-     - -0.749
-     - no
-   * - ``amap``
-     - 502,649
-     - 593,031
-     - -1.480
+   * - area-only mappers (``map -a``, ``&nf -R 1000``, ``amap``)
+     - 502,649 to 523,942
+     - 593,031 to 600,730, −0.45 to −1.48
+     -
      - no
 
-Sharing the ties is the main gain. Each macro's constant pins are sorted along its edge, and each run of up to ``macro_tie_loads`` (8, the kit's fanout limit) pins of one value takes one tie. That leaves about 160 ties for the macros. The tie net then runs along the pin edge, at most about 20 µm, and into the halo as one wire where each tie had its own. The placer puts each tie at the middle of its pins, so the flow no longer runs ``repair_tie_fanout``, which would give every pin its own tie again.
+Sharing the ties is the step that holds. The floorplan sorts each macro's constant pins along its edge, and a run of up to ``macro_tie_loads`` (8, the kit's fanout limit) pins of one value within ``macro_tie_span`` (40 µm) takes one tie. That leaves 197 ties for the macros, beside the 39 of the logic. Placement puts each macro tie just outside the halo, level with the middle of its pins, and no longer runs ``repair_tie_fanout``, which would give every pin its own tie again. The first placed trial without the span limit and without that placement left tie nets of up to 602 µm (design review, finding A3).
 
-ABC's upsizing sized cells for its own load model, and placement repair sizes them again with placement's wires. Without it the starting netlist is 3,054 µm² smaller and the placed netlist the same.
+ABC's upsizing looked free at placement, where it changed neither the slack nor the placed area, but it is not. Without it the drivers of the wide nets come out of synthesis weak, placement and global route buffer them instead, and run r32 routed with 1,159 more buffers than release 3.1, 0.72 mW more in them and 0.094 ns short at 7.407 ns. ``&nf`` saves most in the multiplies (fold 1,940 µm², first twiddle 1,876 µm², code multiply 1,450 µm²), and the same multiplies become slower and switch more: run r33 routed at −0.317 ns before the ECO, and its tree-stage power was 0.23 mW above r32's. Both steps are dropped. The area-only mappers lose at placement what they save at the start.
 
-``&nf`` maps for delay and then recovers area on the paths with slack, where ``map`` keeps more inverters. It takes 11,420 µm² more off the start. Placement gives back about 5,000 µm² as buffers on the nets whose fanout the mapper raised, so the placed netlist is 5,022 µm² larger than with ``map``, and still 3,444 µm² smaller than release 3.2's. The worst placed slack is the same. Of the three steps, this one moves area from the start into repair, so the routed utilization rises by about 0.2 points for it. The area-only mappers (``map -a``, ``&nf -R 1000``, ``amap``) take more off the start, but placement repair gives back more than they save and the placed slack is 0.4 to 1.1 ns worse, so none is taken.
+Two RTL changes were synthesized on their own and not made. A folded squarer saved 376 µm² of 9,829 µm² for one 13-bit square, about 1,500 µm² for the fold's four. The three-product form of the code multiply saved 1,520 µm² of 40,228 µm² with five more flops, and the twiddle multiplies cannot take it without a new stage, because their data enters the multiply stage straight from the butterfly. Neither is worth a new proof and new product registers, so the RTL changes only by REPORT_STALL.
 
-Two RTL changes were weighed and not made. An explicit folded squarer in the fold saved 380 µm² of 9,800 for one square in a synthesis of its own, about 1,500 µm² for the four, too little to justify a new proof. The three-product form of each complex multiply would save about one multiplier each (about 5,000 µm² for the code multiply after its pre-adders), but it adds an adder ahead of the multiply or a new stage, and the multiply stages hold by only +0.31 ns at 7.407 ns (run r28). No RTL changes beyond REPORT_STALL.
-
-With the first two steps the starting netlist is 527,005 µm², 11,292 µm² (2.1%) less than release 3.2's, and with the mapper 515,585 µm² (4.2% less).
+So the starting netlist of release 4.0 is 530,233 µm², 7,815 µm² (1.5%) less than release 3.2's, all of it in ties.
 
 Where the routed area comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,14 +464,14 @@ Release 3.1's routed block holds 672,569 µm² of cells without fill (run r26), 
    * - sizing and the rest
      - 2,876
 
-Shared ties take about 8,000 µm² off the routed block as well. The mapper's extra buffers put about 5,000 µm² back. The tree, the hold cells and the spares follow the registers and the clock plan, which release 4.0 keeps.
+The buffers of placement's repair are the largest share, and run r32 shows how quickly they grow when synthesis leaves weak drivers. The tree, the hold cells and the spares follow the registers and the clock plan, which release 4.0 keeps. Shared ties take about 8,100 µm² off the routed block as well as the start.
 
-The new outline
-~~~~~~~~~~~~~~~
+The outline
+~~~~~~~~~~~
 
-The floorplan sizes the outline by the rule of release 1.2: core area (cells + 702,762 µm² of macros) / 0.56 at 1.5:1, the height rounded up to whole rows and the width to sites, with the core 4.8 µm and 3.78 µm inside the die. On 515,585 µm² that gives a core of 1,810.56 × 1,205.82 µm and a die of 1,820.16 × 1,213.38 µm (2,208,546 µm², aspect 1.5001, 55.8% at the start). The outline is fixed at release 4.0's first full pass (``frozen_core``) and never grows after. The rounding makes the die move in steps of one row, about 6,900 µm², so the die goal needs at most 519,774 µm² at the start. Release 3.2's netlist (538,048 µm²) would give 2,249,762 µm², and release 3.2's netlist with shared ties only, 2,235,785 µm².
+The floorplan sizes the outline by the rule of release 1.2: core area (cells + 702,762 µm² of macros) / 0.56 at 1.5:1, the height rounded up to whole rows and the width to the nearest site, with the core 4.8 µm and 3.78 µm inside the die. On 530,233 µm² that gives a core of 1,821.60 × 1,213.38 µm and a die of 1,831.20 × 1,220.94 µm (2,235,785 µm², aspect 1.4998), at 55.8% starting utilization. ``frozen_core`` holds it from run r34, the first full pass of the release netlist, on. One row moves the die by about 13,900 µm², and the goal of 2,213,859 µm² needs at most about 519,800 µm² at the start, which none of the steps that hold reaches. The goal stays open in ``signoff/pending`` with this figure. Run r32's smaller outline (1,825.92 × 1,217.16 µm) was sized on the netlist without upsizing, which was dropped, and no layout of release 4.0 uses it.
 
-The macros keep their rows and their order. The west column and the south row start at the south-west corner as before, so ``u_ibuf``, ``u_dl128``, ``u_dl64`` and ``u_code0`` keep their places, the north row moves down by 26.46 µm with the core's top edge, and ``u_plane`` moves west by 39.84 µm with its east edge. The losses fall where the issue expects them.
+The macros keep their rows and their order, and the floorplan places them by rule from the outline. The west column and the south row start at the south-west corner as before, so ``u_ibuf``, ``u_dl128``, ``u_dl64`` and ``u_code0`` keep their places, the north row moves down by 18.90 µm with the core's top edge, and ``u_plane`` moves west by 28.80 µm with the east edge. No signal crosses the north row, so its channels are now 20 µm (``north_channel``), enough for the halos to overlap, and ``u_code1`` moves 40 µm west. That gives the north-east corridor back more than the smaller core takes (design review, finding A1).
 
 .. list-table::
    :header-rows: 1
@@ -541,32 +484,32 @@ The macros keep their rows and their order. The west column and the south row st
    * - north-east corridor, east of ``u_code1`` and north of ``u_plane``
      - 211.6 × 518.7
      - 62,762 µm², 57.2%
-     - 171.8 × 492.2
-     - 74.2%
+     - 222.8 × 499.8
+     - 56.4%
    * - strip east of ``u_dl64``, south of ``u_plane``
      - 105.0 × 217.0
      - 294 µm², 1.3%
-     - 65.1 × 217.0
-     - 2.1%
+     - 76.2 × 217.0
+     - 1.8%
    * - rows between ``u_ibuf`` and ``u_code0``
      - 259.8 × 98.5
      - 2,899 µm², 11.3%
-     - 259.8 × 72.0
-     - 15.5%
+     - 259.8 × 79.6
+     - 14.0%
    * - main field between the macro rows
      - 1,431.9 × 795.5
      - 606,113 µm², 53.2%
-     - 1,392.0 × 769.1
-     - 56.6% (about 56% with release 4.0's smaller netlist)
+     - 1,403.1 × 776.6
+     - 55.6%
 
-The strip and the rows were nearly empty and can take the loss. The north-east corridor cannot: it holds 530 registers (216 of ``u_report``, 127 of ``u_sorter``, 92 of ``u_regs``, 60 of the code banks' host path and 32 of ``u_stream``), the report unit's end of the ``m_axis_tready`` path and the 108 AXI4-Lite pins, and loses 20% of its area. It opens to the main field along its south-west side, so we let the placer share the loss with the main field, which is 3 points below it. The check is the placed density of the corridor and the congestion map beside ``u_code1`` and ``u_plane`` at global route. Should the corridor exceed 65% at placement, ``plane_lift`` goes from 120 to 100 µm, which gives it 3,400 µm² back from the corridor between ``u_dl64`` and ``u_plane`` (40.3% dense in run r26).
+The strip and the rows were nearly empty and take their losses. The main field loses 4.4% of its area and the corridor none, and the routed densities of run r34 are given in its record.
 
-The pin windows follow the macros. The AXI4-Lite window on the north edge runs from ``u_code1``'s east side to the core's, 181.8 µm for 108 pins (a pitch of 1.68 µm, 3.5 Metal2 tracks, against 2.05 µm in release 3.2). The report window on the east edge runs from ``u_plane``'s top to the north row, 282.4 µm for 67 pins (4.2 µm, against 4.6 µm), and the stream window on the west edge from ``u_ibuf``'s top to ``u_code0``, 122.0 µm for 35 pins (3.5 µm, against 4.2 µm). The clock and reset pins between ``u_dl128`` and ``u_dl64`` and the scan pins at the south-west corner keep their windows.
+The pin windows follow the macros. The AXI4-Lite window on the north edge runs from ``u_code1``'s east side to the core's, 232.8 µm for 108 pins (2.16 µm apart, against 2.05 µm in release 3.2). The report window on the east edge runs from ``u_plane``'s top to the north row, 290.0 µm for 67 pins, and the stream window on the west edge from ``u_ibuf``'s top to ``u_code0``, 129.6 µm for 35 pins. The clock and reset pins between ``u_dl128`` and ``u_dl64`` and the scan pins at the south-west corner keep their windows.
 
 Spare cells
 ~~~~~~~~~~~
 
-The grid has as many tiles as the old pitch gives on the new core, 9 × 6, now 201.2 × 201.0 µm. A tile's farthest point lies 201.1 µm from its centre, inside the 210 µm reach, before a group moves off its centre. The south-east tile's centre falls in ``u_dl64``'s halo, and its group moves to the strip east of ``u_dl64``, 65 µm wide and nearly empty, about 55 µm from the centre, as it does in release 3.1. The anchor group stays at ``m_axis_tready``. The group of the kit's four ties now takes up to eight inputs a tie, the fanout limit. With seven, a group that carries both a ``clk`` and an ``s_axil_aclk`` flop has 29 inputs for 28 tie loads, and a trial placement (run r31) stopped there. The spare-reach check holds every register within 210 µm of a group and every register on ``clk`` within 300 µm of a spare flop on the routed block.
+The grid has as many tiles as the pitch of 205.6 × 205.4 µm gives on the new core, 9 × 6, now 202.4 × 202.2 µm. A tile's farthest point lies 202.3 µm from its centre, inside the 210 µm reach, before a group moves off its centre. The south-east tile's centre falls in ``u_dl64``'s halo, and its group moves into the strip east of ``u_dl64``, as it does in release 3.1. The anchor group stays at ``m_axis_tready``. Ties still take at most seven inputs each, so that every group keeps a free constant. A group that carries flops on both clocks has 29 inputs for four ties, and only such a group puts an eighth input on a tie, the kit's fanout limit (design review, finding A4). The spare-reach check holds every register within 210 µm of a group and every register on ``clk`` within 300 µm of a spare flop on the routed block.
 
 What follows the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,7 +522,7 @@ Every stage finds the outline by query and places by rule, so only the frozen si
    * - Stage or file
      - How it follows
    * - floorplan (``flow/floorplan.tcl``)
-     - sizes the core from the area when ``frozen_core`` is empty, then takes ``frozen_core`` (set after the first full pass)
+     - sizes the core from the area when ``frozen_core`` is empty, and otherwise takes it
    * - macros, halos, channel mouths
      - rows from the core's corners and edges
    * - pin windows
@@ -593,20 +536,13 @@ Every stage finds the outline by query and places by rule, so only the frozen si
    * - power grid (``flow/pdn.tcl``)
      - straps from the core's edge at a fixed pitch
    * - feed points (``signoff/pagosa_acq.sources.toml``)
-     - generated from the routed database's straps by ``make sources``, committed after the candidate run
+     - written from the routed database's straps by ``make sources`` in the candidate run, and committed
    * - floorplan check (``flow/check_floorplan.tcl``)
-     - holds ``frozen_core``, the aspect, macro edges and pin sides, and fails on a pin group moved to the wrong edge
+     - holds ``frozen_core`` and the aspect, macro edges and pin sides, and fails on a macro turned and on the report pins moved to the west edge
    * - frozen LEF (``frozen/pagosa_acq-4.0.lef``)
-     - written by the candidate run, compared by ``view-lef-frozen`` from then on
+     - written by the candidate run, and compared by ``view-lef-frozen`` from then on
 
 Starting utilization is counted without the spare cells, as the sizing rule counts the netlist before any cell that placement adds. The floorplan check's band is 54.0% to 56.1% without spares, as before, and at most 56.6% with them, since release 4.0's outline is sized at 56% and the spares add about 0.4 points.
-
-Port paths, power, hold and run time
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The report pins stay on the east edge beside ``u_plane`` and the report unit, and the window moves by at most 26 µm, so the ``m_axis_tready`` path, +0.346 ns at 7.407 ns in release 3.2, should keep its margin to within the 0.1 ns that one placement differs from the next. The stream window narrows to 122 µm and stays beside ``u_ibuf``, whose write data register the ``s_axis_*`` inputs feed. Both are read from the first full pass before anything else.
-
-Placed power on the workload at 120 MHz, with ideal clocks and placement's wires (``make power-placed`` on the placed database, run r31), is 39.75 mW with shared ties and no upsizing and 40.18 mW with ``&nf`` as well, 0.43 mW more, almost all of it in the logic of the multiplies (``u_fft.u_tw3`` +0.23 mW, ``u_code_mult`` +0.11 mW). The power goals hold by only 0.42 mW at 120 MHz and 0.48 mW at 135 MHz in release 3.2, so the mapper step is taken only if it keeps the power within them. Both netlists are taken through the clock tree on their own new outlines, and their power with the tree is compared with release 3.1's at the same stage, before the first full pass. Without the mapper the die is 1,825.92 × 1,217.16 µm (2,222,437 µm², 0.39% over the goal), one row above it, and the goal then stays open with that figure and its cause. Hold at the fast corner is repaired as before, with a 0.1 ns margin at the tree. CI runs the flow only through global placement, which the smaller netlist does not slow, and the release run took 60 minutes for release 3.2.
 
 Power grid
 ----------

@@ -296,3 +296,43 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 672,569
      - r29-release.rst
+   * - r30
+     - release 3.2's routed database (run r29)
+     - glitch power estimate, one user's window and the whole workload, typical corner
+     -
+     -
+     -
+     -
+     -
+     - 672,569
+     - r30-glitch-power.rst
+   * - r31
+     - RTL of 3215592 in scratch copies of the flow
+     - synthesis, placement and the clock tree of the area steps, on release 3.1's outline and on each step's own
+     - −0.407 (placement), −0.106 (tree)
+     - −13.27 (placement)
+     -
+     -
+     -
+     - 527,005 (start)
+     - r31-area-trials.rst
+   * - r32
+     - commit 628965a (shared ties, ABC without upsizing), 8 threads
+     - GDS, sign-off slack and power at both grades
+     - −0.094 (135)
+     - −0.34 (flow)
+     - +0.069
+     - 0
+     -
+     - 672,036
+     - r32-first-pass.rst
+   * - r33
+     - commit 628965a with ABC's ``&nf``, 7 threads
+     - detailed route, ECO stopped (RSZ-0074)
+     - −0.317 (before the ECO, flow)
+     - −5.94 (flow)
+     -
+     - 0
+     -
+     -
+     - r32-first-pass.rst
