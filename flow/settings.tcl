@@ -116,10 +116,7 @@ set max_buffer_percent 20
 # at each port in spare_anchors. m_axis_tready feeds the tightest input path, which a
 # tap from 140 um away would break (design review, finding P1).
 set spare_pitch {205.6 205.4}
-# The tile whose centre falls in u_code1 needs its group in the north-east corridor,
-# 103 um away for a group with flops on both clocks. Without it a channel point beside
-# u_code1 lay 212 um from any group (runs r34 and r35).
-set spare_shift 110.0
+set spare_shift 100.0
 set spare_keepout 2.0
 set spare_reach 210.0
 set spare_flop_reach 300.0
@@ -133,6 +130,7 @@ set spare_group {
   nor2_0  sg13g2_nor2_1
   nor2_1  sg13g2_nor2_1
   inv_0   sg13g2_inv_1
+  inv_1   sg13g2_inv_1
   and2    sg13g2_and2_1
   or2     sg13g2_or2_1
   xor2    sg13g2_xor2_1

@@ -294,12 +294,19 @@ foreach site $sites {
     }
   }
 
+  # A group with flops on both clocks has 29 inputs for four ties of seven, and takes
+  # up to the fanout limit on a tie where it must.
   foreach gate $gates {
     lassign $gate inst kind inputs
     set tie_index 0
-    while {[lindex $ties $tie_index 1] + [llength $inputs] > $spare_tie_loads} {
+    set limit $spare_tie_loads
+    while {[lindex $ties $tie_index 1] + [llength $inputs] > $limit} {
       if {[incr tie_index] >= [llength $ties]} {
-        error "$prefix: the tie cells cannot hold every input"
+        if {$limit >= $eco_fanout_limit} {
+          error "$prefix: the tie cells cannot hold every input"
+        }
+        set tie_index 0
+        set limit $eco_fanout_limit
       }
     }
     foreach iterm $inputs {
