@@ -441,12 +441,12 @@ The plan of release 4.0 (specification, section Release 4.0: area recovery and a
      - The corridor test cannot fire. In release 3.1 the north-east corridor grew from 51,489 µm² placed (46.9%) to 62,762 µm² routed (57.2%), 22% more from the tree, hold cells and repair. On the new corridor (171.8 × 492.2 µm) release 3.1's placed cells give 60.9% and the r31 trials 58.4% and 59.0%, all under the 65% trigger, while the same cells reach 74.2% routed. Once triggered, the fallback adds 20 × 171.8 = 3,436 µm², which takes 74.2% only to 71.3%.
      - high
      - The north row's channels are 20 µm (no signal crosses that row), which moves ``u_code1`` 40 µm west, and the corridor is 222.8 × 499.8 µm on release 4.0's outline, more than release 3.1's 211.6 × 518.7 µm. The ``plane_lift`` fallback and its trigger are dropped.
-     - Floorplan check (channels) and the corridor's routed density in run r35
+     - Floorplan check (channels); the corridor is 61.1% dense routed in run r34 (release 3.1: 57.2%)
    * - A2
      - By the plan's own figures the mapper step breaks the power targets. At 120 MHz 47.58 + 0.43 = 48.01 mW against 48.0 mW, and at 135 MHz 0.43 × 135/120 = 0.48 mW on a margin of 0.48 mW. Without the mapper the die is 2,222,437 µm², above the goal, so the die goal and the power targets now depend on a saving of a few µW that the plan does not identify. The comparison at the clock-tree stage sets apart two outlines whose difference is smaller than the spread between placements.
      - medium
      - The mapper step was taken through a full pass (run r33) and dropped, and so was ABC without upsizing (run r32, 48.26 and 54.29 mW). The die goal stays open in ``signoff/pending`` with release 4.0's figure.
-     - Runs r31 to r33, and sign-off power at both grades in runs r35 and r36
+     - Runs r31 to r33, and sign-off power at both grades in runs r37 and r38
    * - A3
      - Shared tie nets are neither short nor at their pins. In the placed trial with shared ties every one of the 173 macro tie nets is longer than 20 µm, 74 exceed 100 µm and 47 exceed 200 µm. Net ``_31751_`` holds ``u_ibuf``'s A_BM and B_BM bits 16 to 18 with A_DLY and B_DLY, whose pins span 145 µm of the edge, and its tie stands at (452.2, 258.3), 228 µm east of the pin edge, for 602.5 µm. The 29.1 mm of tie wire runs out of the halos through the channels beside the macros. The capacitance stays under the 0.3 pF limit and the tie output carries diffusion (0.39 µm²), so fanout, capacitance and antenna rules hold.
      - medium
@@ -455,18 +455,18 @@ The plan of release 4.0 (specification, section Release 4.0: area recovery and a
    * - A4
      - With eight loads a tie, no group keeps a free constant 0. In the placed trial every one of the 84 spare tie-low cells drives 8 loads and 42 of the tie-high cells drive 8, so a fix that needs a 0 from its group puts a ninth load on a tie. In release 3.1 every tie-low drove 7. The section Spare cells still gives seven inputs a tie.
      - low
-     - The groups lose their second inverter (a spare nand2 or nor2 serves as one), so a group with flops on both clocks has 28 inputs and every tie takes at most seven. The eighth-load rule that run r34 used once is dropped.
-     - Spare inventory and ``electrical`` of run r35
+     - Ties keep at most seven inputs, and only a group with flops on both clocks, which has 29, puts an eighth on one tie (``flow/spares.tcl``). Every other group keeps a free constant. Run r36 took the second inverter out of every group so that no tie needs an eighth, but its placement missed the power goals, so the rule stays.
+     - Run r34: one tie of 172 with eight loads, the rest at most seven; ``electrical`` passes
    * - A5
      - The outline arithmetic is partly wrong. The flow's rule (height from rows, die width 1.5 times die height rounded up to sites) reproduces both trial dies and the frozen die, and by it one row moves the die by 13,891 µm², not about 6,900 µm². The largest start that keeps 319 rows is 519,835 µm², so 519,774 µm² is 61 µm² conservative. The dies of 538,048 and 530,059 µm² are 2,250,350 and 2,236,371 µm².
      - low
      - The figures are corrected in the specification (one row is about 13,900 µm² of die, and the goal needs at most about 519,800 µm² at the start). The die sizes follow the floorplan's rounding to the nearest site, which gives 2,249,762 µm² for 538,048 µm².
-     - Floorplan of runs r34 and r35
+     - Floorplan of run r34
    * - A6
      - The spares may exceed 2% of the cells. Release 3.1 grew from 36,769 placed to 40,801 routed cells (4,032 more). The ``&nf`` trial places 35,046 cells with 780 spares, which gives about 39,078 routed, or 2.04% spares among the other 38,298 cells. Without the mapper it is about 1.97%.
      - low
-     - Run r34 had 798 spares in 43 groups, 2.02% of its 39,419 cells. Without the second inverter the groups have one cell less each.
-     - Spare inventory of run r35
+     - None kept. Run r34 has 798 spares in 43 groups, 2.02% of its 39,419 cells. Run r36, with one inverter less in each group, had 1.95%, but its placement missed both power goals (48.10 and 54.11 mW), so release 4.0 keeps release 3.1's groups and the miss stays open.
+     - Runs r34 and r36, spare inventory
 
 Not checked: the ``m_axis_tready`` and ``s_axis_*`` paths, fast-corner hold, IR drop and clock slew on the new outlines, because no placed database of either new outline existed during the review. The pins alone were measured there, and ``m_axis_tready`` moves 22.3 µm south and 34.1 µm west on the trial floorplan without the mapper. Spare reach on the new grid was checked only for the south-east tile, whose centre (1,714.8, 104.3) lies in ``u_dl64``'s halo, with a free place in the strip about 54 µm east, as the plan says. The 40.3% density that the plan gives for the corridor between ``u_dl64`` and ``u_plane`` could not be reproduced. The 40 µm rows between the two halos, from ``u_plane``'s west halo to the core's edge, hold 591 µm² (9.3%) in release 3.1's routed block.
 

@@ -280,7 +280,7 @@ The data flow runs as a ring, and the macros follow it. ``u_ibuf`` stands on the
 Spare cells
 -----------
 
-The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a grid over the core, 9 × 6 tiles of about 205.6 × 205.4 µm (202.4 × 202.2 µm on release 4.0's core), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 110 µm (100 µm up to release 3.2), and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,075 standard cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
+The layout carries spare cells from release 3.1 on, so that a fix found after the base masks are made changes only the metal and via masks. They stand in groups, one group in each tile of a grid over the core, 9 × 6 tiles of about 205.6 × 205.4 µm (202.4 × 202.2 µm on release 4.0's core), and one more beside the logic at the ``m_axis_tready`` port. A group is placed as near its tile's centre as free rows allow, within 100 µm, and at least 2 µm clear of every macro halo, blockage and other group. A tile whose centre lies deeper inside a macro gets no group. The extra group stands at the middle of the port's input buffer and its loads. ``m_axis_tready`` starts the block's tightest input path, and a fix of the report stream's handshake must tap it, which from a group 140 µm away would add enough wire to break that path. On release 3.1's global placement this gives 42 groups and 778 cells, 1.9% of the 40,075 standard cells of release 3.0's routed block without fill, and 8,484 µm², which adds 0.37 points to the starting utilization (run r25).
 
 Every kind comes from the cells that the design already uses.
 
@@ -502,14 +502,16 @@ The macros keep their rows and their order, and the floorplan places them by rul
      - 1,403.1 × 776.6
      - 55.6%
 
-The strip and the rows were nearly empty and take their losses. The main field loses 4.4% of its area and the corridor none, and the routed densities of run r34 are given in its record.
+The strip and the rows were nearly empty and take their losses. The main field loses 4.4% of its area and the corridor none. Routed (run r34), the corridor is 61.1% dense, the strip 7.2%, the rows 11.6% and the main field 54.2%, against 57.2%, 1.3%, 11.3% and 53.2% in release 3.1.
 
 The pin windows follow the macros. The AXI4-Lite window on the north edge runs from ``u_code1``'s east side to the core's, 232.8 µm for 108 pins (2.16 µm apart, against 2.05 µm in release 3.2). The report window on the east edge runs from ``u_plane``'s top to the north row, 290.0 µm for 67 pins, and the stream window on the west edge from ``u_ibuf``'s top to ``u_code0``, 129.6 µm for 35 pins. The clock and reset pins between ``u_dl128`` and ``u_dl64`` and the scan pins at the south-west corner keep their windows.
 
 Spare cells
 ~~~~~~~~~~~
 
-The grid has as many tiles as the pitch of 205.6 × 205.4 µm gives on the new core, 9 × 6, now 202.4 × 202.2 µm. A tile's farthest point lies 202.3 µm from its centre, inside the 210 µm reach, before a group moves off its centre. The south-east tile's centre falls in ``u_dl64``'s halo, and its group moves into the strip east of ``u_dl64``, as it does in release 3.1. The anchor group stays at ``m_axis_tready``. Ties still take at most seven inputs each, so that every group keeps a free constant. A group that carries flops on both clocks has 29 inputs for four ties, and only such a group puts an eighth input on a tie, the kit's fanout limit (design review, finding A4). The spare-reach check holds every register within 210 µm of a group and every register on ``clk`` within 300 µm of a spare flop on the routed block.
+The grid has as many tiles as the pitch of 205.6 × 205.4 µm gives on the new core, 9 × 6, now 202.4 × 202.2 µm, and release 4.0 keeps release 3.1's groups. A tile's farthest point lies 202.3 µm from its centre, inside the 210 µm reach, before a group moves off its centre. The south-east tile's centre falls in ``u_dl64``'s halo, and its group moves into the strip east of ``u_dl64``, as it does in release 3.1. The anchor group stays at ``m_axis_tready``. Ties take at most seven inputs each, so that every group keeps a free constant. A group that carries flops on both clocks has 29 inputs for four ties, and only such a group puts an eighth input on a tie, the kit's fanout limit (design review, finding A4).
+
+On release 4.0's routed block (runs r34 and r38) there are 43 groups and 798 spares, 2.02% of the 39,419 cells without fill, just above the plan's 2%. Every register lies within 210 µm of a group and every register on ``clk`` within 300 µm of a spare flop, but one point of the channel beside ``u_code1`` lies 211.6 µm from the nearest group. The tile whose centre falls inside ``u_code1`` gets no group, because its free place east of the halo is 103 µm away for a group with flops on both clocks, beyond the 100 µm that a group may move. Run r36 took the second inverter out of every group and let a group move 110 µm, which brought the spares to 1.95% and every point within reach, but its new placement missed both power goals by 0.1 mW. So the groups stay as release 3.1 planned them, and both misses stay open.
 
 What follows the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -336,3 +336,33 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      -
      -
      - r32-first-pass.rst
+   * - r34
+     - commit c624eba (shared ties, ABC with upsizing, new outline), 8 threads
+     - GDS, full sign-off with ``--record``, own checks, views: every check but the die goal, spare reach failed on one channel point
+     - +0.953 (120), +0.137 (135)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 662,334
+     - r34-first-release-netlist.rst
+   * - r35
+     - commit 97578a8 (one inverter a spare group), 8 threads
+     - ECO, spare reach on the placed database (one channel point 212.3 µm from a group)
+     - +0.239 (135, flow)
+     - 0 (flow)
+     - +0.037 (flow)
+     - 0
+     -
+     -
+     - r34-first-release-netlist.rst
+   * - r36
+     - commit 53830e0 (and ``spare_shift`` 110 µm), 8 threads
+     - GDS, full sign-off with ``--record``: power goals missed (48.10 and 54.11 mW)
+     - +1.051 (120), +0.220 (135)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 666,814
+     - r34-first-release-netlist.rst

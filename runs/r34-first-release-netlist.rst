@@ -1,5 +1,5 @@
-r34 and r35: the release netlist on its outline, and the spare groups
-=====================================================================
+r34 to r36: the release netlist on its outline, and the spare groups
+====================================================================
 
 Run r34 built commit c624eba (shared macro ties, ABC with its upsizing, the outline sized on that netlist and frozen) from RTL to GDS on 8 threads, wrote the feed points and ran ``make signoff`` with ``--record``, then the views. It is the first full pass of the release netlist, and its outline (core 1,821.60 × 1,213.38 µm) is the one that ``frozen_core`` holds.
 
@@ -64,6 +64,14 @@ Two own checks of the plan failed on the routed block. The groups held 798 spare
    Beyond a group's reach
    channel point beside u_code_banks.u_code1.u_mem  1608.57 1210.82  g42    212.27
 
-The tile whose centre falls inside ``u_code1`` got no group. Its nearest free place, east of ``u_code1``'s halo in the north-east corridor, lies 103 µm from the centre for a group with flops on both clocks (40.3 µm wide), beyond ``spare_shift`` of 100 µm. With the 40 µm north channel of release 3.2 the corridor began 40 µm further east and release 3.1's groups covered it. Commit 53830e0 sets ``spare_shift`` to 110 µm, and run r36 is the candidate with it. r35 was not signed off.
+The tile whose centre falls inside ``u_code1`` got no group. Its nearest free place, east of ``u_code1``'s halo in the north-east corridor, lies 103 µm from the centre for a group with flops on both clocks (40.3 µm wide), beyond ``spare_shift`` of 100 µm. With the 40 µm north channel of release 3.2 the corridor began 40 µm further east, and release 3.1's groups covered it.
 
-Not checked on r34: the views' LEF was written and compared with the database, but the frozen LEF of release 4.0 comes from the candidate run.
+Run r36 took commit 53830e0 (one inverter a group and ``spare_shift`` 110 µm) from the floorplan to GDS and through sign-off with ``--record``. Its groups passed the reach check (44 groups, 774 spares, 1.95% of 39,789 cells, every channel point within 167 µm) and every tie held seven inputs or fewer, and the ECO closed at +0.220 ns. But its placement missed both power goals:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 5 items passed, 0 s
+   figures: ... power_mw=48.101 period_ns=8.333 setup_slack_ns=1.0511 hold_slack_ns=0.07142
+   figures: ... power_mw=54.113 period_ns=7.407 setup_slack_ns=0.21959 hold_slack_ns=0.0714
+
+Against r34, its buffers drew 0.24 mW more and its clock tree 0.13 mW more (one more spare flop on ``clk`` and one more on ``s_axil_aclk``, and the tree and repairs of a new placement). One placement differs from the next by a few tenths of a milliwatt here, and r34's margins are 0.32 and 0.36 mW, so the spare groups go back to release 3.1's plan (commit 01e3d03), r34's database is the candidate (run r37), and the spare share of 2.02% and the channel point 211.6 µm from a group stay open. Run r36's glitch estimate on its own netlist, which has r34's synthesis, was 13.20 mW (15.9%) in the window.
