@@ -1,12 +1,147 @@
 Integration notes
 =================
 
-Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run stands in a table whose caption names the run and the report, so that a later run only replaces the tables. Most come from run r10, the run of the flow that closed timing at its cause, which the release run r11 repeated exactly from a clean clone of release 1.1. Releases 1.2 and 2.0 changed some of them, and the next sections list those changes.
+Pagosa-ACQ is delivered as a hard macro for the return-link demodulator, one instance per polarization. These notes give the chip team what it needs to place the macro, feed it and close timing around it. Every figure from a run stands in a table whose caption names the run and the report, so that a later run only replaces the tables. Release 4.0 has a new outline, and its section below gives the pin map, the supply straps and the clock insertion delays that replace those of the earlier releases. The later sections describe the interfaces, with figures from the runs that their captions name.
 
 Views
 -----
 
 ``make views`` builds the hand-off set in ``build/views/``: the GDS, the LEF abstract, the final netlist, the SPEF at the slow and fast corners, the SDC of each grade and mode (``pagosa_acq_func.sdc`` and ``pagosa_acq_shift.sdc`` for 120 MHz, ``pagosa_acq-135_func.sdc`` and ``pagosa_acq-135_shift.sdc`` for 135 MHz), and Liberty models at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C). Each Liberty model is written from the routed layout and the functional SDC, in three sessions that load only its own corner. The first records the slew that the SDC's driver gives each input pin, the second writes the delay arcs without derates, drivers or loads, and the third writes the setup and hold arcs with the SDC's derates put into the delay calculation. The fast model uses the SRAM models at −55 °C, since the kit has none at −40 °C.
+
+Release 4.0 and the new outline
+-------------------------------
+
+Release 4.0 has release 3.2's function, ports, port budgets and pin edges on a smaller outline, built again from RTL, so the chip takes every view again. STATUS[4] REPORT_STALL reads as in release 3.2 (``doc/interface.rst``, section Registers).
+
+.. list-table:: Views of release 4.0 (run r38)
+   :header-rows: 1
+
+   * - View
+     - Take again
+     - Why
+   * - LEF
+     - yes
+     - new outline, 1,831.20 × 1,220.94 µm, with new pin positions and supply straps. ``frozen/pagosa_acq-4.0.lef`` holds it, and later 4.x releases must equal it.
+   * - GDS, netlist, SPEF
+     - yes
+     - a new layout from RTL
+   * - Liberty models
+     - yes
+     - new arcs and clock-tree arcs from the new layout
+   * - SDC
+     - yes
+     - the same budgets and exceptions, counted from the new layout's mean register arrival
+
+.. list-table:: Outline and pins of release 4.0 (run r38, routed database, the same in the LEF view)
+   :header-rows: 1
+
+   * - Item
+     - Edge
+     - Layer
+     - Count
+     - Position (µm)
+   * - die
+     -
+     -
+     -
+     - 1,831.20 × 1,220.94
+   * - core
+     -
+     -
+     -
+     - 1,821.60 × 1,213.38, inset 4.80 from east and west and 3.78 from north and south
+   * - ``s_axis_*``
+     - west
+     - Metal3
+     - 35
+     - y = 883.3 to 1,008.8
+   * - ``m_axis_*``
+     - east
+     - Metal3
+     - 67
+     - y = 694.7 to 980.3
+   * - ``s_axil_*`` without its clock and reset
+     - north
+     - Metal2
+     - 108
+     - x = 1,579.7 to 1,810.6
+   * - ``clk``, ``rst_n``, ``s_axil_aclk``, ``s_axil_aresetn``
+     - south
+     - Metal2
+     - 4
+     - x = 983.5 to 991.2
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - south
+     - Metal2
+     - 26
+     - x = 24.0 to 245.3
+   * - VDD straps
+     - full height
+     - TopMetal1
+     - 24
+     - 2.2 wide, x = 56.2 + 75.6·k
+   * - VSS straps
+     - full height
+     - TopMetal1
+     - 24
+     - 2.2 wide, x = 18.4 + 75.6·k
+
+The assumed chip grid for the IR-drop check keeps its pitch: one VDD line at y = 25 + 100·k µm and one VSS line at y = 75 + 100·k µm, 12 of each on the new die, which gives 288 feed points per rail (``signoff/pagosa_acq.sources.toml``, written from run r37's database). The worst static drop is 0.077% on VDD and 0.074% on VSS at 120 MHz, and 0.087% and 0.083% at 135 MHz (run r38).
+
+.. list-table:: Clock insertion delay in ns of release 4.0 (run r38, clock report of the project's own checks, with sign-off's 5% late derate)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - slow
+     - registers
+     - 4,373
+     - 2.361
+     - 2.960
+     - 3.357
+   * - ``clk``
+     - slow
+     - SRAM
+     - 11
+     - 1.263
+     - 1.548
+     - 1.838
+   * - ``clk``
+     - fast
+     - registers
+     - 4,373
+     - 1.004
+     - 1.255
+     - 1.425
+   * - ``clk``
+     - fast
+     - SRAM
+     - 11
+     - 0.542
+     - 0.669
+     - 0.796
+   * - ``s_axil_aclk``
+     - slow
+     - registers
+     - 96
+     - 2.261
+     - 2.430
+     - 2.503
+   * - ``s_axil_aclk``
+     - fast
+     - registers
+     - 96
+     - 0.968
+     - 1.057
+     - 1.090
+
+The insertion delays of ``s_axil_aclk`` leave out its window: the chip adds 0 to 1.0 ns ahead of the pin. The general sections below describe the interfaces, and where their tables name an earlier run, the figures of this section replace the outline, pin, strap and insertion figures.
 
 Release 3.2 and REPORT_STALL
 ----------------------------
@@ -625,6 +760,32 @@ Power was computed on the bench's sustained ``workload`` run, one user every 4,6
      - 0.01
 
 The power budget is 48 mW on this workload. Most of the saving is in the FFT's delay lines of 32 to 4 words, which became clock-gated rings, and in the SRAM pin registers, which are now clocked only with an access (specification, section Clock gating). The block's power by unit is in ``runs/r18-release.rst``.
+
+Release 4.0 draws 47.68 mW at 120 MHz and 53.64 mW at 135 MHz on the workload (run r38), against budgets of 48 and 54 mW. Those figures leave glitches out. An estimate with glitches simulates one user's window of the workload (4,608 cycles, with the pipeline full) on the final netlist twice in Icarus, once without delays and once with typical-corner SDF delays, and computes the power of each activity as sign-off does (``make glitch-power``). The chip's power plan should allow for the estimate, which is not a sign-off figure.
+
+.. list-table:: Power with and without glitches in mW, typical corner, 120 MHz (sign-off check power in run r38, and ``make glitch-power`` on the same database in run r37 and on release 3.2's in run r30)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2
+     - Release 4.0
+   * - sign-off, whole workload, no delays
+     - 47.58
+     - 47.68
+   * - window of one user, no delays
+     - 69.11
+     - 69.25
+   * - the same window, SDF delays
+     - 81.97
+     - 82.57
+   * - glitch share of the window
+     - 12.86 (15.7%)
+     - 13.32 (16.1%)
+   * - whole workload, SDF delays
+     - 57.70
+     - not run
+
+The window draws more than the whole workload because the pipeline is full throughout it. Glitches add about 41% to 43% of the logic's power in the window, most of it in the four complex multiplies, and nothing to the clock network or the SRAMs. Icarus passes every pulse that outlasts a cell's inertial delay and counts it as a full transition, so the estimate is likely high.
 
 What sign-off leaves unchecked
 ------------------------------

@@ -38,8 +38,61 @@ Pagosa-ACQ is handed to the chip as a hard macro with its views. Each release is
      - b5effa6
      - r29
      - STATUS[4] REPORT_STALL from five spares, a metal-only change of release 3.1
+   * - 4.0
+     - 3e028d0
+     - r38
+     - smaller outline sized again at 56% on a netlist with shared macro ties, REPORT_STALL in the RTL; the die goal of the release is open
 
-Releases 1.2 and 2.0 are still rebuilt from their commits with ``make release``, and runs r14 and r18 were their sign-offs. The lock has since gained the 135 MHz grade's limits, which neither commit carries, so their sign-off now fails the lock check as well. Release 1.2's build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+Release 3.2 rebuilds with ``make release`` on a clean clone of b5effa6, which still carries its ECO stage and configurations (run r29), and so do releases 3.1 (b229769, run r26) and 3.0 (7ebe156, run r22) from their own commits. On a clean clone of 7ebe156 both configurations still pass the lock check. Releases 1.2 and 2.0 are still rebuilt from their commits with ``make release``, and runs r14 and r18 were their sign-offs. The lock has since gained the 135 MHz grade's limits, which neither commit carries, so their sign-off now fails the lock check as well. Release 1.2's build applies a patch, so it also needs GNU patch. The locked limits now carry a power budget of 48 mW on the workload at the typical corner, which release 1.2 does not meet at 56.3 mW. From release 2.0 on, the base RTL carries the batch field, so the ECO stage of release 1.2 and its sign-off configuration are no longer in the tree. The hand-off LEF of every later release must still equal release 1.2's, which is kept in ``frozen/``.
+
+Release 4.0
+-----------
+
+Release 4.0 is commit 3e028d0. It keeps release 3.2's function, ports, pin edges, layers, grades and budgets, and builds the block again from RTL on a smaller outline. STATUS[4] REPORT_STALL, which release 3.2 made from spares, is now RTL like any other register (``u_report.stall_q``), and the stall bench is one of the project's benches. The starting netlist is 7,815 µm² smaller than release 3.2's (530,233 against 538,048 µm²), because the macros' constant pins share their tie cells, and the outline is sized again by the 56% rule on it: die 1,831.20 × 1,220.94 µm (2,235,785 µm², 3.0% smaller), core 1,821.60 × 1,213.38 µm. The north row's channels are 20 µm, and the spare groups are release 3.1's on a grid fitted to the new core. They come to 2.02% of the cells, just above the plan's 2%, and one point of the channel beside ``u_code1`` lies 211.6 µm from a group (limit 210 µm), so the own check ``spare_reach`` fails. Groups with one inverter less, allowed 110 µm from their tile's centre, met both (run r36), but that placement missed both power goals by 0.1 mW. Release 4.0's goal of a die of at most 2,213,859 µm² is missed by 1.0% and stands in ``signoff/pending``, so the verdict at both grades is SIGNOFF OPEN, with every check of the sign-off command passing but that goal (specification, section Release 4.0).
+
+Release 3.2's ECO stage, its configurations ``pagosa_acq-eco`` and ``pagosa_acq-135-eco`` and ``make signoff-3.1`` have left the tree, and ``make release`` on a clean clone of b5effa6 rebuilds release 3.2 (run r29). The chip takes every view again, the LEF included, and ``frozen/pagosa_acq-4.0.lef`` is the new outline, which later 4.x releases must equal.
+
+From a clean clone of 3e028d0, ``make release`` built the block to GDS, ran both configurations and the own checks at both grades, and built and checked the views (run r38, ``runs/r38-release.rst``), repeating the candidate run r37.
+
+.. list-table:: Release 4.0 against release 3.2 (runs r29 and r38, sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - 3.2 at 120 MHz
+     - 4.0 at 120 MHz
+     - 3.2 at 135 MHz
+     - 4.0 at 135 MHz
+   * - Die
+     - 2,306,102 µm²
+     - 2,235,785 µm²
+     - 2,306,102 µm²
+     - 2,235,785 µm²
+   * - Cells at the start / routed
+     - 538,048 / 672,569 µm²
+     - 530,233 / 662,334 µm²
+     - the same
+     - the same
+   * - Setup at the slow corner
+     - +1.022 ns
+     - +0.953 ns
+     - +0.290 ns
+     - +0.137 ns
+   * - Hold, worst corner
+     - +0.070 ns
+     - +0.038 ns
+     - +0.070 ns
+     - +0.038 ns
+   * - Power on the workload
+     - 47.58 mW
+     - 47.68 mW
+     - 53.52 mW
+     - 53.64 mW
+   * - Wire length
+     - 2,007,654 µm
+     - 1,954,163 µm
+     - the same
+     - the same
+
 
 Release 3.2
 -----------

@@ -546,6 +546,11 @@ Every stage finds the outline by query and places by rule, so only the frozen si
 
 Starting utilization is counted without the spare cells, as the sizing rule counts the netlist before any cell that placement adds. The floorplan check's band is 54.0% to 56.1% without spares, as before, and at most 56.6% with them, since release 4.0's outline is sized at 56% and the spares add about 0.4 points.
 
+Port paths, power, hold and run time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report pins stay on the east edge beside ``u_plane`` and the report unit, and the stream pins on the west edge beside ``u_ibuf``. At 7.407 ns the ``m_axis_tready`` path into ``u_report.tdata_q`` holds by +0.201 ns (+0.346 ns in release 3.2) and ``s_axis_tvalid`` into ``u_stream`` by +0.533 ns (+0.633 ns), the worst stage is the first twiddle multiply's lookup (+0.137 ns), and hold at the fast corner by +0.038 ns (run r38). Power on the workload is 47.68 mW at 120 MHz and 53.64 mW at 135 MHz, 0.1 mW above release 3.2 and 0.32 and 0.36 mW inside the goals. Shorter wires (1,954,163 µm against 2,007,654 µm) and fewer ties gave back about what the new synthesis added. Run r36 showed that another placement of the same netlist can draw 0.4 mW more, so the margins are thin. The release run takes about an hour, and CI, which runs the flow only through global placement, stays under 20 minutes.
+
 Power grid
 ----------
 

@@ -366,3 +366,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 666,814
      - r34-first-release-netlist.rst
+   * - r37
+     - run r34's database, commit 3e028d0's configurations
+     - full sign-off with ``--record``, own checks, views: SIGNOFF OPEN at both grades (the die goal open), ``spare_reach`` failed
+     - +0.953 (120), +0.137 (135)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 662,334
+     - r38-release.rst
