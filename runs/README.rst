@@ -376,3 +376,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 662,334
      - r38-release.rst
+   * - r38
+     - clean clone of commit 3e028d0 (release 4.0)
+     - GDS (DEF byte for byte r34's), both configurations, own checks at both grades, views and view checks: SIGNOFF OPEN at both grades with the lock and record checks (the die goal open), ``spare_reach`` failed, 61 min 10 s
+     - +0.953 (120), +0.137 (135)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 662,334
+     - r38-release.rst
