@@ -38,7 +38,7 @@ define glitch_step
 endef
 
 # Netlist and SDF of the database, with renamed instances for Icarus
-$(GLITCH_OUT)/netlist.v: $(GLITCH_ODB) $(GLITCH_SPEF) scripts/glitch/netlist_sdf.tcl
+$(GLITCH_OUT)/netlist.v: $(GLITCH_ODB) $(GLITCH_SPEF) scripts/glitch/netlist_sdf.tcl scripts/checks/database.tcl
 	$(call glitch_step,GLITCH_ODB=$(GLITCH_ODB) GLITCH_SPEF=$(GLITCH_SPEF) GLITCH_PERIOD_NS=$(GLITCH_PERIOD_NS) \
 	  GLITCH_NETLIST=$@ GLITCH_SDF=$(GLITCH_OUT)/netlist.sdf GLITCH_NAMES=$(GLITCH_OUT)/names.tsv \
 	  $(GLITCH_OPENROAD) scripts/glitch/netlist_sdf.tcl,netlist_sdf)
@@ -116,7 +116,7 @@ glitch_power_of = python3 scripts/glitch/vcd_activity.py --vcd $(GLITCH_OUT)/$(1
     $(GLITCH_OPENROAD) scripts/glitch/power.tcl > $(GLITCH_OUT)/$(1)/power.log 2>&1
 
 $(GLITCH_OUT)/timed/dump/instances.tsv: $(GLITCH_OUT)/timed/window.txt $(GLITCH_OUT)/sram_libs/stamp \
-    scripts/glitch/vcd_activity.py scripts/glitch/power.tcl
+    scripts/glitch/vcd_activity.py scripts/glitch/power.tcl scripts/checks/database.tcl
 	@echo "== activity and power of both runs side by side"
 	@start=$$(date +%s); \
 	( $(call glitch_power_of,zero) ) & zero=$$!; \

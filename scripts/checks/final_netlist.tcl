@@ -1,16 +1,5 @@
 # Final netlist of the routed database, without fill and decap cells
+source scripts/checks/database.tcl
 read_db $::env(CHECK_ODB)
 
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach term [$master getMTerms] {
-      incr signals [expr {[$term getSigType] ni {POWER GROUND}}]
-    }
-    if {!$signals} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(CHECK_NETLIST)
+write_verilog -remove_cells [physical_masters] $::env(CHECK_NETLIST)

@@ -1,10 +1,6 @@
 # Netlist and SDF of a routed database at the typical corner, for the timed workload run
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach lib [glob $srams/RM_IHPSG13_*P_*x32_c2_bm_bist_typ_1p20V_25C.lib] {
-  read_liberty $lib
-}
+source scripts/checks/database.tcl
+read_typical_kit
 read_db $::env(GLITCH_ODB)
 
 # Parasitics
@@ -41,18 +37,6 @@ close $names
 puts "renamed $renamed instances"
 
 # Netlist without fill, tap and decap cells
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach term [$master getMTerms] {
-      incr signals [expr {[$term getSigType] ni {POWER GROUND}}]
-    }
-    if {!$signals} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(GLITCH_NETLIST)
+write_verilog -remove_cells [physical_masters] $::env(GLITCH_NETLIST)
 write_sdf -include_typ -digits 4 -no_timestamp $::env(GLITCH_SDF)
 puts "netlist $::env(GLITCH_NETLIST), SDF $::env(GLITCH_SDF)"

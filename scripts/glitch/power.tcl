@@ -1,5 +1,6 @@
 # Power of a routed database at the typical corner with one run's activity
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source scripts/checks/database.tcl
 read_liberty $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # The SRAM views are copies whose read arcs are combinational, as in the sign-off power
@@ -57,18 +58,5 @@ foreach pin [get_pins -hierarchical * -filter {direction == output}] {
 }
 close $groups
 
-set nets [open $out/nets.tsv w]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
-    lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]:$direction"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins "PORT:[$bterm getName]:[string tolower [$bterm getIoType]]"
-  }
-  puts $nets "[$net getName]\t[join $pins { }]"
-}
-close $nets
+write_net_pins $out/nets.tsv
 puts "dump written to $out"

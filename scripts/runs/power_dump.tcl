@@ -8,12 +8,9 @@
 set out $::env(POWER_DUMP)
 file mkdir $out
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+source scripts/checks/database.tcl
 
-read_liberty $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach lib [glob $srams/RM_IHPSG13_*P_*x32_c2_bm_bist_typ_1p20V_25C.lib] {
-  read_liberty $lib
-}
+read_typical_kit
 read_db $::env(POWER_ODB)
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 set period [expr {[info exists ::env(POWER_PERIOD_NS)] ? $::env(POWER_PERIOD_NS) : 8.333}]
@@ -63,20 +60,7 @@ close $groups
 
 # Nets: driver and loads, signal nets only
 set block [ord::get_db_block]
-set nets [open $out/nets.tsv w]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
-    lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]:$direction"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins "PORT:[$bterm getName]:[string tolower [$bterm getIoType]]"
-  }
-  puts $nets "[$net getName]\t[join $pins { }]"
-}
-close $nets
+write_net_pins $out/nets.tsv
 
 # SRAM enables: toggle density and fraction of time high
 set table [open $out/sram_pins.tsv w]
