@@ -374,3 +374,5 @@ Every stage is positive at both grades. At 8.333 ns the worst stage is the reset
      - 282.8 µm
 
 The glitch estimate of ``make glitch-power`` on this database (run r37's parasitics) is 13.32 mW, 16.1% of 82.57 mW in one user's window, against 12.86 mW on release 3.2 (run r30). It is not part of ``make release``.
+
+The candidate run r37's own checks of the final netlist (scan shift, the reset check, the gate-level workload, the stall bench and the multiplier cones) read a netlist of run r36 that was left in the project's build folder, because the rule for that netlist follows file dates and r36's netlist was newer than r34's database. Their figures are not used here. This run's own checks ran on its own netlist, which equals r34's. The own checks' selftests were run again afterwards on the project's copy of r34's database with the right netlist.
