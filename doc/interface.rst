@@ -119,7 +119,7 @@ A snapshot ends at its ``s_axis_tlast`` or at beat 255, whichever comes first.
 * Early ``s_axis_tlast`` on beat k < 255: beat k keeps its data, and the missing beats k+1 to 255 are taken as zero samples, one a cycle, beat j at edge e + (j − k), where e is the acceptance edge of beat k. ``s_axis_tready`` is low during that fill. The snapshot is processed as usual, its report beats carry the error bit, and SHORT_COUNT increments.
 * No ``s_axis_tlast`` on beat 255: the snapshot ends there, and the beats that follow are accepted and discarded up to and including the next beat with ``s_axis_tlast``. The snapshot is processed as usual, its report beats carry the error bit, and LONG_COUNT increments.
 
-``s_axis_tready`` is high while a snapshot slot is free and CTRL.ENABLE is set. The engine holds two snapshots. ENABLE is looked at only between snapshots, so a snapshot that has begun is always taken to its end. A slot becomes free once the FB frame of its user has read it.
+The engine holds two snapshots. Between snapshots, ``s_axis_tready`` is high while a snapshot slot is free and CTRL.ENABLE is set. A slot becomes free once the FB frame of its user has read it, and ``s_axis_tready`` rises for it at edge TB(u) + 259, where u is that user (section Timing of the report beats). From beat 0 to the beat that ends the snapshot, and through a discard, ``s_axis_tready`` stays high whatever ENABLE and the slots are, so a snapshot that has begun is always taken to its end. Within a snapshot it is low only during a zero fill.
 
 Report stream
 -------------
@@ -195,12 +195,16 @@ The AXI4-Lite slave decodes ``s_axil_awaddr[12:2]`` and ``s_axil_araddr[12:2]``.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE: accept snapshots; other bits read 0
+     - [0] ENABLE, accept snapshots
    * - 0x008
      - STATUS
      - RO
      -
-     - [0] BUSY, a user is being processed; [2:1] user of the frames in progress; [3] a report is waiting or being sent; [4] REPORT_STALL, a report beat has waited (release 3.2 on, 0 before); [15:8] PEAK_DEPTH
+     - * [0] BUSY, a user is being processed. It rises at edge TA(u) and falls at edge TB(u) + 4652 unless the next user has started. A snapshot that waits in a slot does not set it.
+       * [2:1] user of the frames in progress. It changes to the next user at edge TB(u) + 4352, and reads 0 after ``rst_n``.
+       * [3] a report is waiting or being sent. It rises at edge TB(u) + 4639 and falls at edge L(u), unless another report is waiting.
+       * [4] REPORT_STALL, a report beat has waited (release 3.2 on, 0 before)
+       * [15:8] PEAK_DEPTH
    * - 0x00C
      - SHORT_COUNT
      - RO
@@ -222,14 +226,20 @@ The AXI4-Lite slave decodes ``s_axil_awaddr[12:2]`` and ``s_axil_araddr[12:2]``.
      -
      - code spectrum word k of user u at 0x1000 + 1024·u + 4·k: [11:0] I, [27:16] Q; the engine uses only these bits, but all 32 are stored and read back
 
-STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. REPORT_STALL is set by every ``clk`` edge at which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, so a beat that is accepted in the cycle in which it is offered never sets it, and a beat that waits one cycle does. It then stays set, through later beats and reports and through ``s_axil_aresetn``, until ``rst_n`` clears it. A read word holds the register values at the ``s_axil_aclk`` edge at which ``s_axil_rvalid`` rises. Since ``s_axil_aclk`` rises with every second ``clk`` edge, the first read that shows a stall is one whose ``s_axil_rvalid`` rises one or two ``clk`` cycles after the edge that saw the stall, and a read whose ``s_axil_rvalid`` rises at that edge itself still returns 0 in bit 4. This holds at every phase of ``s_axil_aclk`` within its 1.0 ns window, because every path from ``clk`` into the read word is held past the window. A simulation without cell delays shows the new value there once ``s_axil_aclk`` lags, so the testbench judges that read only with no lag. Release 3.1 and earlier read 0 in bit 4. Each counter changes at the ``clk`` edge after its event's acceptance edge: SHORT_COUNT and LONG_COUNT one edge after that of the beat that ends the snapshot short or long, USER_COUNT one edge after that of a report's last beat. ``s_axil_rdata`` carries the read word only while ``s_axil_rvalid`` is high. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
+Bits that the table does not name read 0. STATUS, SHORT_COUNT, LONG_COUNT and USER_COUNT are core registers, cleared by ``rst_n``. A write of CTRL.ENABLE applies to every beat 0 accepted from the fourth ``clk`` edge after its handshake edge on. Each counter changes at the ``clk`` edge after its event's acceptance edge: SHORT_COUNT and LONG_COUNT one edge after that of the beat that ends the snapshot short or long, USER_COUNT one edge after that of a report's last beat. Writes to read-only registers are ignored with OKAY. Every access to an unmapped address is answered with SLVERR, and a read of one returns 0. Write strobes apply byte by byte, in the registers and in the code window, so a write with ``s_axil_wstrb`` = 0011 changes only bits 15:0 and one with 0000 changes nothing. Code memory contents are not cleared by any reset and are undefined after power-up.
 
-The slave handles one access at a time. A write needs both its address and its data. ``s_axil_awready`` and ``s_axil_wready`` rise together, for one cycle, once both are valid and the slave is idle, and the order in which the host offers them is free. When a read and a write are valid in the same idle cycle, the write is taken first, so a read of the same address returns the new value. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until accepted.
+The slave handles one access at a time. A write needs both its address and its data. ``s_axil_awready`` and ``s_axil_wready`` rise together, for one cycle, once both are valid and the slave is idle, and the order in which the host offers them is free. When a read and a write are valid in the same idle cycle, the write is taken first, so a read of the same address returns the new value. A register access is answered at the ``s_axil_aclk`` edge after its handshake, a code write to the free bank two edges after it and a code read four edges after it. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until accepted, and the next access is taken two edges after the previous response is accepted, at the earliest. ``s_axil_rdata`` carries the read word only while ``s_axil_rvalid`` is high, and a read word holds the register values at the ``s_axil_aclk`` edge at which ``s_axil_rvalid`` rises.
+
+These cycles hold at every phase of ``s_axil_aclk`` within its 1.0 ns window, because every path from ``clk`` into a register on ``s_axil_aclk`` is held past the window, so an ``s_axil_aclk`` edge never takes a value that changed at the ``clk`` edge before it. A simulation without cell delays takes that value once ``s_axil_aclk`` lags. It then answers a code read one edge early, and a read whose ``s_axil_rvalid`` rises at the edge of a core register's change already shows the new value, so a testbench without cell delays judges these cycles only with no lag.
+
+REPORT_STALL is set by every ``clk`` edge at which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, so a beat that is accepted in the cycle in which it is offered never sets it, and a beat that waits one cycle does. It then stays set, through later beats and reports and through ``s_axil_aresetn``, until ``rst_n`` clears it. Since ``s_axil_aclk`` rises with every second ``clk`` edge, the first read that shows a stall is one whose ``s_axil_rvalid`` rises one or two ``clk`` cycles after the edge that saw the stall, and a read whose ``s_axil_rvalid`` rises at that edge itself still returns 0 in bit 4. Release 3.1 and earlier read 0 in bit 4.
 
 Code window
 -----------
 
-The engine reads the code bank of the current user every cycle of its sixteen inverse frames, and it has priority. A host access to that bank waits for a free cycle, up to 4,096 cycles, and then completes. An access to the other bank completes at once. When the host writes the code of the user being processed, every engine read after the write gets the new word and every read before it the old one, so the user's report mixes the two codes. A host should load a user's code while STATUS shows another user, or while the engine is idle.
+Users 0 and 1 (0x1000 to 0x17FF) share one code bank, and users 2 and 3 (0x1800 to 0x1FFF) the other. The engine reads the bank of the current user in every cycle of that user's sixteen inverse frames, and it has priority. It reads word k for inverse frame f (0 to 15) in the cycle after edge TB(u) + 256·(f + 1) + k. A host access to that bank waits for a free cycle, up to 4,096 ``clk`` cycles, and is then answered as an access to the free bank. A host write takes its bank cycle after its handshake and before its response, and every engine read after that cycle gets the new word.
+
+No host access to a bank is granted during the inverse frames of either of its users. A user's report is therefore made with the words that its code holds when its inverse frames begin, and it mixes two codes if a load of that code is part done then. A load of user 1's code, for example, can wait through user 0's inverse frames and still be part done when user 1's begin. To change a code, a host clears CTRL.ENABLE, loads the code once USER_COUNT has counted every snapshot that the channelizer sent, and then sets ENABLE again.
 
 Resets
 ------
@@ -254,4 +264,4 @@ Both resets are asynchronous inputs, active low, and each is sampled by a two-fl
 
 The registers at the code banks' pins are reset only while both resets are asserted, so a core reset alone never stops a host code access, and a register reset alone never disturbs the engine's code reads.
 
-The minimum length of ``rst_n`` is 4 ``clk`` cycles and of ``s_axil_aresetn`` 4 ``s_axil_aclk`` cycles. Every synchronizer then samples the reset low at least twice, and every pipeline and handshake is cleared in its first cycle of reset, since all flops take the synchronized reset. After a reset ends, the first access can come in the first cycle in which its ready is high.
+The minimum length of ``rst_n`` is 4 ``clk`` cycles and of ``s_axil_aresetn`` 4 ``s_axil_aclk`` cycles. Every synchronizer then samples the reset low at least twice, and every pipeline and handshake is cleared in its first cycle of reset, since all flops take the synchronized reset. After a reset ends, the first access can come in the first cycle in which its ready is high. After ``rst_n``, ``s_axis_tready`` rises one ``clk`` edge after the core leaves reset, if ENABLE is set.

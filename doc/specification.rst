@@ -160,7 +160,7 @@ Memories
 
 At the slow corner the clock-to-DOUT is 6.56 ns for the two-port 512×32, 6.38 ns for the single-port 512×32 and about 5.2 ns for the 256-word macros, out of an 8.33 ns period. So every DOUT bit goes straight into a flop placed at its pin. That DOUT register loads only at the edge after a read, since the macro holds DOUT between reads. The address pin register loads only with a request and the write-data and mask pin registers only with a write, since the macro ignores them otherwise. The enable pin registers load every cycle. The delay-line macros ``u_dl128`` and ``u_dl64`` are read and written in every cycle of a transform, so their pin registers stay on the datapath clock without gates of their own. DIN holds for 1.03 ns at the slow corner, so every input pin is driven by a flop and gets hold delay in the layout. Bit masks are tied high, except on the code banks, whose byte masks follow the write strobes. BIST inputs are tied low and A_DLY and B_DLY high. No cycle reads and writes the same address of a two-port macro. The plane is written during IA(d) output and read during IB(d) output, and the B sample waits three cycles in flops while its A sample is read. The last write of IA(d) falls in the cycle before the first output of IB(d), so the read cannot be issued earlier, and the single-port plane never sees a read and a write in one cycle.
 
-The engine has priority on the code banks, and a host access waits for a free cycle. While users 0 and 1 run, bank 1 is free, and the other way round. The code banks and their arbiter run on clocks that the datapath gate never stops and are reset by the register-domain reset, so the host can load codes while the engine is idle or in reset.
+The engine has priority on the code banks, and a host access waits for a free cycle (interface specification, section Code window). The code banks and their arbiter run on clocks that the datapath gate never stops and are reset by the register-domain reset, so host accesses go on while the engine is idle or in core reset.
 
 Clocks and resets
 -----------------

@@ -386,3 +386,13 @@ Each row is one build of the full design at PEAK_DEPTH 8 unless it says otherwis
      - 0
      - 662,334
      - r38-release.rst
+   * - r39
+     - RTL and top bench of commit 88e76d8, the bench with monitors in a copy outside the repository
+     - RTL simulation at 8.333 ns: cycles of ``s_axis_tready``, STATUS, ENABLE and the AXI4-Lite responses, and a code load across a user's inverse frames
+     -
+     -
+     -
+     -
+     -
+     -
+     - r39-interface-cycles.rst
